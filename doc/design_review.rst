@@ -1,0 +1,177 @@
+..
+   ========================================================================
+   design_review.rst
+   Findings against the dfdiv plan and their fixes
+   ========================================================================
+
+############################################
+dfdiv Decimal Divide and Square Root Macro
+############################################
+
+*************
+Design review
+*************
+
+.. sectnum::
+   :suffix: .
+
+==========
+Findings
+==========
+
+The plan of the macro was reviewed against the requirements before design work
+began. Each finding was shown with a concrete failing case, and the fix is
+part of the Specification, the Interface or Algorithm. Findings DR-1 to DR-12
+come from the first reading, and R2-1 and R2-2 from a second reading of the
+plan. The table below gives each finding with its severity, its fix or the
+reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Decimal128 divide, round half to even,
+       8007756603834199129689385149914659 /
+       8681160886728138781696333551484262. The reference is
+       9224292359419984869555265789901422E-34, and a 36-digit multiplicand
+       gives ...1421, because R4 needs 38 digits to stay within 1e-36 of 1/X.
+       A second case is 9488747464918972569308196973308206 /
+       9502703893919754700182381243329916 toward zero, with ...493994
+       expected.
+     - The multiplier takes up to 38 digits and a preloaded addend. The last
+       iteration is R4 = R3 + R3 (1 - X R3), and Q' takes the 38-digit R4 as
+       its multiplier, so the adder stays at 72 digits. The model uses the
+       widths of the RTL.
+     - Both cases as directed tests, the cross-check of the model against the
+       library, random decimal128 testbench runs.
+   * - DR-2
+     - high
+     - Decimal64 square root of 2, toward positive infinity. The correct
+       result is 1.414213562373096, but the library returns
+       1.414213562373095 in all modes, because it always rounds half to
+       even.
+     - The square-root reference is an exact integer root with the remainder
+       as sticky, rounded by the library in the requested mode, with
+       floor(q / 2) as the preferred exponent of an exact root.
+     - Square root of 2 in both formats and all eight modes as directed
+       tests, the test of the reference itself.
+   * - DR-3
+     - high
+     - The unit is idle and enabled, ``issue_valid`` and ``issue_ready`` are
+       high, and ``rst_n`` falls 200 ps after edge n. The reset reaches the
+       synchronous-reset registers only at a later edge, so ``issue_ready``
+       is still high at edge n + 1 and the core counts an operation that the
+       reset then discards. ``reg_ack`` has the same window under
+       ``reg_rst_n``.
+     - ``issue_ready`` and ``reg_ack`` are gated after their registers by
+       the asynchronously asserted reset of their domain.
+     - Testbench runs that assert each reset at several offsets within a
+       clock period in mid-traffic and check that no transfer completes
+       after the assertion.
+   * - DR-4
+     - medium
+     - A transfer at edge 0 with ``issue_valid`` held high in cycle 1. A
+       ready register computed from the idle state keeps ``issue_ready``
+       high in cycle 1, and a second operation enters a busy unit.
+     - The ready register takes ``issue_valid`` and ``issue_ready`` into
+       account.
+     - Back-to-back issue test with ``issue_valid`` held high.
+   * - DR-5
+     - medium
+     - ``kill`` high only in the cycle before ``result_valid`` rises. The
+       registered kill exists only after that edge, when the result is
+       already out.
+     - The Interface requires a kill to be sampled at least one edge before
+       the edge at which ``result_valid`` would rise.
+     - Directed kills two cycles, one cycle and zero cycles before
+       ``result_valid``.
+   * - DR-6
+     - medium
+     - Decimal128 4/3 and 2/3 with equal exponents round at 1e-33 and 1e-34.
+       7/7 gave a 35-digit coefficient when the rounding position was taken
+       from Q'.
+     - Unpack compares the normalized significands and shifts the dividend
+       one digit right when it is not below the divisor. The quotient then
+       lies in [0.1, 1) and the guard is always fraction digit 35.
+     - x/x, a dividend one unit above and one unit below the divisor, 4/3
+       and 2/3, in both formats.
+   * - DR-7
+     - medium
+     - A first synthesis of 96,000 cells at 12 digits a pass makes 8 or 7
+       the width nearest 80,000 cells. At 7 the schedule gives 82 cycles,
+       and one added multiply stage makes it 93, over the 90-cycle bound.
+     - The width is the value nearest 80,000 cells among those that keep the
+       bound with one added stage, which excludes values below 8.
+     - The first-synthesis cell count of each width tried, in the run
+       records, and the sign-off goal on ``bench_max_div128_cycles``.
+   * - DR-8
+     - medium
+     - A synthesized netlist of 200,000 cells passes the size check, because
+       the limit of 160,000 cells admits 1.5 times that.
+     - None. The limit is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The project holds its ceiling
+       of about 100,000 synthesized cells, which is what one sign-off level
+       can take.
+     - The synthesized cell count in each run record and in the target
+       table of the README.
+   * - DR-9
+     - medium
+     - The SRAM Liberty view charges 1.345 pJ on each clock edge, about
+       3.2 mW a macro on a free-running 1.175 GHz clock. With the 1.5 mW
+       that sign-off adds, each SRAM counts as about 4.8 mW in the drop
+       check.
+     - ``dfdiv_sram`` gates the SRAM clock with the access enable, which
+       leaves about 0.2 mW of Liberty power a macro.
+     - The power check of sign-off (the line of each SRAM) and its drop
+       check.
+   * - DR-10
+     - low
+     - Gate simulation from all ones leaves ``result_data`` at all ones
+       after reset, while the Interface requires zero.
+     - The result registers reset to zero, and the reset opens any clock
+       gate in front of them.
+     - Gate simulation from all ones, with the testbench checking the result
+       outputs in each cycle.
+   * - DR-11
+     - low
+     - M6 and M8 are both horizontal, and their straps do not cross, and the
+       M9 supply pins reach the logic only where straps happen to overlap.
+     - Sparse M7 straps join M6 to M8.
+     - The grid and drop checks of sign-off.
+   * - DR-12
+     - low
+     - A clock tree with the kill register at 300 ps and the other registers
+       near 360 ps meets the insertion window and the 60 ps skew, but the
+       sign-off clock check on ASAP7 wants port registers within 30 ps of
+       the mean arrival.
+     - A 30 ps target for each port register at both corners.
+     - The clock check of sign-off and the skew script of the project.
+   * - R2-1
+     - high
+     - ``rst_n`` falls about 300 ps before the edge at which
+       ``result_valid`` is to load 1. The falling reset reaches some of the
+       141 result registers before that edge and others after it, so a
+       result with some digits cleared is flagged valid.
+     - Each reset passes through two more flops of its domain after the
+       synchronizer before it reaches the synchronous resets and clock-gate
+       enables, and that net is timed. The asynchronously asserted reset
+       only gates ``issue_ready`` and ``reg_ack``.
+     - The reset runs of the testbench, and static timing of the reset
+       pipeline.
+   * - R2-2
+     - high
+     - The request and acknowledge protocol of the register port was not
+       defined, and a bridge that holds ``reg_req`` high could lose table
+       writes.
+     - An access completes at the ``reg_clk`` edge at which ``reg_req`` and
+       ``reg_ack`` are both high. ``reg_ack`` lasts one cycle, and
+       ``reg_req`` still high afterwards is a new request.
+     - The register-port run of the testbench, with a bridge that holds
+       ``reg_req`` high and changes the address after each ``reg_ack``.

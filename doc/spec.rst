@@ -1,0 +1,525 @@
+..
+   ========================================================================
+   spec.rst
+   Specification of the dfdiv macro
+   ========================================================================
+
+############################################
+dfdiv Decimal Divide and Square Root Macro
+############################################
+
+*************
+Specification
+*************
+
+.. sectnum::
+   :suffix: .
+
+======
+Design
+======
+
+The dfdiv macro divides and takes the square root of IEEE 754-2008 decimal64
+and decimal128 operands in DPD encoding. Results are bit-exact, with preferred
+exponents, subnormal results, the five exception flags and eight rounding
+modes. One operation is in flight at a time. The macro is hardened in the
+ASAP7 PDK for a core clock of 851 ps (1.175 GHz), and the same macro is placed
+unchanged in the floating-point row of each of the eight processor cores,
+between the register file and the result bus.
+
+Division uses the piecewise-linear reciprocal seed, the truncated
+Newton-Raphson iteration and the back-multiplication rounding of Wang and
+Schulte [WS07]_, sections 3.1 to 3.4. Square root runs an inverse-root
+iteration on the same multiplier array. The numerics, the table contents, the
+microprogram and the cycle budget of each operation are given in Algorithm.
+
+The macro is hardened as one level, and its top module and its sign-off name
+are both ``dfdiv``. A partition around the multiplier array was rejected
+because the accumulator loop and the digit-select fan-out would then cross a
+partition boundary. The synthesized netlist is held under about 100,000 cells,
+which is what one sign-off level can take on ASAP7.
+
+The array width is set by the parameter ``DIGITS_PER_PASS`` of ``dfdiv``, the
+number of multiplier digits retired in one pass. It is planned at 12 and may
+take any value from 4 to 16. After the first synthesis it is set to the value
+whose cell count comes nearest 80,000, among the values at which a decimal128
+divide still meets its latency bound with one multiply stage added during
+timing closure. That rule excludes values below 8.
+
+The principal figures of the macro are listed below. Figures marked as
+estimates are planned values that the layout runs will replace.
+
+=============================  ===============================================
+Parameter                      Value
+=============================  ===============================================
+Operations                     divide, square root
+Formats                        decimal64, decimal128 (DPD)
+Core clock ``clk``             851 ps at SS, 0.63 V, 100 °C
+Register clock ``reg_clk``     10 ns, asynchronous to ``clk``
+Decimal128 divide latency      90 cycles at most
+Standard cells                 about 80,000 placed (estimate)
+SRAM macros                    12 x fakeram7_64x21
+Core outline                   about 116 um x 174 um (estimate)
+Utilization                    63 %
+SLVT cells                     32 % of all cells at most
+Static IR drop                 2 % per rail
+=============================  ===============================================
+
+===============
+Ports and pins
+===============
+
+The ports are grouped by interface in the table below. Their protocols, timing
+and encodings are given in Interface. The port names are fixed because the
+sign-off limits match on these names and prefixes.
+
+==========  =====================================================  ========  =====
+Interface   Ports                                                  Clock     Edge
+==========  =====================================================  ========  =====
+Clock       clk                                                              west
+Issue       issue_valid, issue_ready, issue_opcode, issue_format,  clk       west
+            issue_round_mode, issue_operand_a, issue_operand_b,
+            issue_tag
+Kill        kill                                                   clk       west
+Result      result_valid, result_data, result_flags, result_tag,   clk       east
+            result_table_error
+Register    reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      reg_clk   south
+            reg_wdata, reg_ack, reg_rdata
+Reset       rst_n                                                  async     south
+Test        scan_en, test_mode, scan_in, scan_out                            south
+==========  =====================================================  ========  =====
+
+Operand-A bit i and result bit i are placed on the same M4 track, with bit 0
+at the south end and bit 127 at the north end. Operand-B bit i takes the next
+pin slot above operand-A bit i. The other issue pins and ``kill`` sit at the
+north end of the west edge, and the other result pins at the north end of the
+east edge. Pins on the west and east edges are on M4, and pins on the south
+edge are on M5. The north edge carries no pins.
+
+===========================
+Clocks, resets and modes
+===========================
+
+Clocks and modes
+================
+
+The two clocks are asynchronous to each other. Their periods in the two modes
+are given below.
+
+===========  ===========  ===========
+Clock        func         shift
+===========  ===========  ===========
+``clk``      0.851 ns     10 ns
+``reg_clk``  10 ns        10 ns
+===========  ===========  ===========
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and
+mode ``shift`` holds both at 1. Clock uncertainty is 26 ps for setup and 8 ps
+for hold in both modes, with a 5 % OCV derate at each corner. The SRAM arcs
+carry a 10 % derate because the SRAM has only a typical view.
+
+Resets
+======
+
+The two clock domains are reset separately. ``rst_n`` resets the core domain
+and ``reg_rst_n`` the register-port domain. In each domain the pin enters a
+reset synchronizer (``dfdiv_reset_sync``), whose two flops are cleared
+asynchronously and released after two edges of the domain clock. Its output
+then passes through two more ordinary flops of the domain, the reset pipeline,
+which give the active-high synchronous reset ``rst``. All synchronous-reset
+registers and clock-gate enables of the domain take ``rst`` from the pipeline.
+They therefore see the reset at the same edge, and the pipeline nets are
+timed. Synchronous resets are used because no ASAP7 scan flop has an
+asynchronous one.
+
+The asynchronously asserted output of the synchronizer gates only
+``issue_ready`` in the core domain and ``reg_ack`` and ``reg_rdata`` in the
+register domain. It is applied after their registers to avoid a transfer that
+completes after the reset is asserted. In ``test_mode`` the synchronizer and
+the pipeline are bypassed and the pin drives the reset directly.
+
+Datapath registers have no reset, except the result registers, which reset to
+zero. A clock gate in front of a reset register has its enable ORed with
+``rst`` and is open during reset. The behaviour of each reset at the ports is
+specified in Interface, section 5.
+
+Clock-domain crossing
+=====================
+
+The register-port domain reaches the core domain over a four-phase handshake
+on level signals. The request carries write, address and write data, which
+stay constant while the request is high. Each side synchronizes the level of
+the other in two stages (``dfdiv_sync``). The core side performs the access
+once, on the rising edge of its synchronized request, and the register side
+raises a new request only after it has seen the acknowledge low. An access
+that is repeated after a core reset does no harm, because no register has a
+read side effect. The core-domain reset state is also passed to the register
+domain through a synchronizer.
+
+Scan
+====
+
+Scan has 12 chains. Chain 11 holds the ``reg_clk`` flops and chains 0 to 10
+hold the ``clk`` flops, balanced in length. No chain crosses a clock. Flops
+inside ``dfdiv_sync`` and ``dfdiv_reset_sync`` stay off the chains. The RTL
+contains no scan logic and ties ``scan_out`` to zero, and the scan flops are
+swapped in and stitched by location in the layout flow. Clock gates take
+``scan_en`` on their test enable.
+
+===================
+Units and pipeline
+===================
+
+Units
+=====
+
+The macro contains the modules listed below. Each module is kept in a file of
+the same name.
+
+======================  ==========================================================
+Module                  Contents
+======================  ==========================================================
+``dfdiv_unpack``        DPD to BCD, special-value detection, leading-zero count,
+                        digit normalization, significand comparison
+``dfdiv_seed``          table index, 12 SRAM wrappers, read multiplexer, DPD to BCD,
+                        parity check, operand modification
+``dfdiv_mul``           multiples, recoded digit selects, carry-save tree and
+                        accumulator, carry-propagate adder
+``dfdiv_round``         remainder sign and zero, round decision, 34-digit
+                        incrementer and decrementer
+``dfdiv_pack``          exponent, preferred exponent, subnormal and overflow
+                        results, BCD to DPD, flags
+``dfdiv_sequencer``     operation steps, precision schedule, operand registers, kill
+``dfdiv_regport``       register-port protocol in the ``reg_clk`` domain
+``dfdiv_regbank``       core-domain registers and table access
+``dfdiv_sram``          SRAM macro with its clock gate
+``dfdiv_clock_gate``    ICG cell
+``dfdiv_sync``          two-stage synchronizer
+``dfdiv_reset_sync``    reset synchronizer and reset pipeline
+``dfdiv``               top level, issue, kill and result registers
+======================  ==========================================================
+
+Only two kit cells are instantiated in the RTL: ``ICGx1_ASAP7_75t_R`` inside
+``dfdiv_clock_gate`` and ``fakeram7_64x21`` inside ``dfdiv_sram``.
+
+Multiplier array
+================
+
+The multiplier takes a multiplicand of up to 36 digits and a multiplier of up
+to 38 digits, and its accumulator can be preloaded with an addend of up to 74
+digits. The result is exact, including the carry digit. Each pass retires
+``DIGITS_PER_PASS`` multiplier digits. Each digit is recoded into at most two
+signed partial products taken from the easy multiples (1x, 2x, 5x and their
+complements), and a pass of 12 digits adds 24 partial products. A multiply
+runs through the stages below.
+
+=====  =======================================================================
+Stage  Work
+=====  =======================================================================
+M0     recode the multiplier digits of the pass into replicated select
+       registers, form the multiples of a new multiplicand
+M1     select partial products, first half of the decimal carry-save tree
+M2     second half of the tree, down to two vectors
+M3     accumulate, repeated once a pass
+CPA    72-digit carry-propagate adder, which keeps the top 72 digits
+=====  =======================================================================
+
+A multiply of P passes takes P + 4 cycles, and a new multiply may start in the
+cycle in which the previous one completes. If the adder needs a second cycle,
+the latency becomes P + 5, and the multiplier declares it in the local
+parameter ``MUL_EXTRA_STAGES``, which the sequencer reads.
+
+The accumulator loop in M3 contains only a decimal 4:2 compressor, which adds
+the two tree vectors to the sum and carry of the accumulator, and a fixed
+shift of ``DIGITS_PER_PASS`` digits by wiring. Its logic is estimated at about
+150 ps at the slow corner against the stage budget of section 9. The clock is
+therefore set by the tree stages and the select fan-out, not by the loop. Each
+stage added to the multiply pipeline costs one cycle in each multiply, about
+11 cycles in a decimal128 divide. The cycle budget in Algorithm leaves room
+for one such stage within the latency bound at 12 digits a pass, and not for a
+second one.
+
+Operation flow
+==============
+
+Unpack compares the normalized significands of the two operands. When the
+dividend significand is not below the divisor significand, it is shifted one
+digit right and the quotient exponent is raised by one. The quotient then
+always lies in [0.1, 1) and the guard digit is always fraction digit 35. The
+rounding position is fixed from the quotient exponent after this comparison
+and before the back-multiplication. A result that becomes subnormal is
+therefore rounded once, at the subnormal position.
+
+Special operands (NaN, infinity, zero) and exact zero results leave the
+sequencer within 5 cycles without using the multiplier. Overflow, the
+fold-down of a large exponent for exact results and
+round-for-shorter-precision are handled in the pack stage.
+
+``kill`` goes straight into a register at the west edge and acts one cycle
+after it is sampled. Clock gates (``dfdiv_clock_gate``) are placed in front of
+the multiplier stage registers and the operand registers.
+
+=====================
+Tables and memories
+=====================
+
+The seed tables hold 256 reciprocal words and 512 inverse-root words. Each
+word contains six BCD digits as two DPD declets and one parity bit, 21 bits in
+all. The root table is indexed by the exponent parity of the radicand and by
+the same segment index as the reciprocal table. The segment index divides
+[0.1, 1) into 250 segments of unequal width, and the error of the seed over
+each segment is derived in Algorithm. The word format, the index mapping and
+the parity rule are given in Interface, section 4.
+
+The tables fill twelve fakeram7_64x21 macros (64 words of 21 bits), mapped as
+listed below. The macro address is ``i[5:0]`` in each case.
+
+=============================  =========  ===============================
+Instances                      Table      Selected by
+=============================  =========  ===============================
+``u_sram_recip_0`` to ``_3``   recip      ``i[7:6]``
+``u_sram_root_0`` to ``_7``    root       ``{p, i[7:6]}``
+=============================  =========  ===============================
+
+Each SRAM sits behind ``dfdiv_sram``, which gates the SRAM clock with the
+access enable. The Liberty view charges 1.345 pJ on each clock edge, rising
+and falling, which on a free-running clock would cost 2 x 1.345 pJ x 1.175 GHz
+= 3.2 mW a macro. With the gate each macro draws about 0.2 mW (estimate).
+Figures that depend on SRAM timing or power are estimates, because the SRAM
+view is typical only. Sign-off adds the stated 1.5 mW to the Liberty power of
+each SRAM, which makes the drop check slightly conservative.
+
+A seed read has priority over a register access to the tables, and the
+register access waits one cycle at most. Firmware loads the tables through the
+register port after reset and writes the parity bit with each word, so that a
+test can plant a parity error. Each seed read checks parity, and an error is
+returned with the result and counted in a status register.
+
+===========
+Floorplan
+===========
+
+Outline
+=======
+
+The outline is a rectangle 1.5 times as tall as it is wide, sized for 63 %
+utilization. Utilization is the standard-cell area of the netlist that enters
+placement, scan flops included, plus the area of the twelve SRAMs, over the
+core area. The planned outline is derived below from an average cell area of
+about 0.15 um² (estimate).
+
+===================================  ======================================  ============
+Quantity                             Derivation                              Value
+===================================  ======================================  ============
+Standard-cell area                   80,000 x 0.15 um²                       12,000 um²
+SRAM area                            12 x 5.51 um x 11.20 um                 740 um²
+Placed area                          sum of the above                        12,740 um²
+Core area                            12,740 um² / 0.63                       20,220 um²
+Core width W                         (20,220 um² / 1.5) :sup:`1/2`           116.1 um
+Core height H                        1.5 W                                   174.2 um
+===================================  ======================================  ============
+
+The final outline is computed by the flow from the area of the real netlist
+with the same rule, and is snapped to whole rows of 0.27 um.
+
+Regions
+=======
+
+Data flows from west to east along the bit order of the pins, with digit
+positions rising from south to north. The regions are placed as below.
+
+=============================================  ========================================
+Region                                         Place
+=============================================  ========================================
+Issue registers, unpack, normalize             west strip, 15 um to 20 um wide
+Multiples, selects, tree, accumulator, adder   centre, west to east, most of the width
+Round, incrementer, pack, result registers     east strip
+SRAMs, seed logic, exponent path, sequencer    north strip, above the top digits
+Register port, synchronizers, reset logic      south strip, by the register pins
+=============================================  ========================================
+
+SRAM row
+========
+
+The twelve SRAMs stand in one row along the north core edge, as six mirrored
+pairs. The SRAM pins lie on one side edge, and the two macros of a pair face
+each other across a shared channel of about 4 um. The pairs are flush with the
+core edge to avoid short rows above them. The row is sized below.
+
+===================================  ======================================  ============
+Quantity                             Derivation                              Value
+===================================  ======================================  ============
+Pair width                           2 x 5.51 um + 4 um                      15.0 um
+Row length                           6 x 15.0 um                             90.1 um
+Spare width in the row               116.1 um - 90.1 um                      26.0 um
+Row height                           macro height                            11.2 um
+Hold buffers per macro               29 inputs x 5 buffers                   145
+Buffer area per pair                 2 x 145 x 0.073 um² (BUFx2)             21 um²
+Channel area per pair                4 um x 11.2 um                          45 um²
+===================================  ======================================  ============
+
+Each SRAM input needs room for about five hold buffers. If all of them were
+placed in the channel, it would be about 47 % full, which leaves room for the
+routing of both pin edges.
+
+Pin edges
+=========
+
+The edges carry the pins below. Tracks are counted on the pin layer of each
+edge, and each pin is allowed two tracks to keep pins off adjacent tracks.
+
+======  =====  ====  ==================================  =============  =======
+Edge    Layer  Pins  Tracks on the edge                  Tracks needed  Share
+======  =====  ====  ==================================  =============  =======
+West    M4     271   174.2 um / 48 nm = 3,629            542            15 %
+East    M4     141   174.2 um / 48 nm = 3,629            282            8 %
+South   M5     110   116.1 um / 48 nm = 2,418            220            9 %
+======  =====  ====  ==================================  =============  =======
+
+The 256 operand pins on the west edge therefore fit with a wide margin.
+Spread evenly over the edge, each bit position gets about 1.36 um, or 28 M4
+tracks, for its two operand pins on the west and its result pin on the same
+track on the east.
+
+============
+Power grid
+============
+
+The power grid is built from the layers below. Signals are routed on M1 to M7,
+and M8 and M9 carry power only.
+
+=====  ==========  ====================================================
+Layer  Direction   Use
+=====  ==========  ====================================================
+M1     horizontal  standard-cell rails along the rows
+M2     horizontal  standard-cell rails along the rows
+M5     vertical    straps over the logic and the SRAMs
+M6     horizontal  straps over the logic and the SRAMs
+M7     vertical    sparse straps joining M6 to M8
+M8     horizontal  straps across the whole die
+M9     vertical    straps across the whole die, the supply pins
+=====  ==========  ====================================================
+
+M6 and M8 are both horizontal and do not cross. The sparse M7 straps join
+them. The M7 tracks that these straps take are lost to signal routing. The
+static drop limit is 2 % per rail at the power of the sustained workload, with
+each SRAM taken as 1.5 mW.
+
+=================
+Clock structure
+=================
+
+``clk`` enters at mid-height on the west edge and runs on a trunk to the
+centre of the die, where a balanced tree starts. Clock gates are placed next
+to their register groups. The SRAM clock pins join the register tree behind
+their clock gates. ``reg_clk`` enters on the south edge and drives a small
+tree in the south strip. That tree needs added delay in its trunk to reach the
+lower end of the insertion window.
+
+The clock trees must meet the targets below.
+
+========================================  ==============  ==================
+Target                                    Corners         Value
+========================================  ==============  ==================
+Insertion delay at each flop and SRAM     slow            300 ps to 380 ps
+Skew                                      slow and fast   60 ps at most
+Port register from the mean arrival       slow and fast   30 ps at most
+========================================  ==============  ==================
+
+The insertion window applies to both clocks, because the core tree is balanced
+to it. The port registers are those of the issue, ``kill``, ``issue_ready``,
+result and register ports. The 30 ps bound on them is what the sign-off clock
+check requires on ASAP7. The fast-corner insertion delay is reported in the
+Integration note.
+
+================
+Timing budgets
+================
+
+Register to register
+====================
+
+The logic budget of one ``clk`` stage at the slow corner is derived below,
+with the scan flop SDFHx1 at both ends.
+
+===================================  ============
+Item                                 Value
+===================================  ============
+Period                               851 ps
+Setup uncertainty                    -26 ps
+Setup time (SDFHx1)                  about -35 ps
+Clock to output (SDFHx1)             about -75 ps
+Remaining                            715 ps
+After the 5 % OCV derate             about 680 ps
+===================================  ============
+
+Local skew between the two registers comes off this figure, and about 650 ps
+of logic and wire is planned for each stage. A path that starts at an SRAM
+output has a clock-to-output of 218 ps in the typical view and 240 ps with
+the SRAM derate, which leaves about 550 ps before the first register.
+
+Ports
+=====
+
+The port budgets count from the mean clock arrival at the registers. Issue and
+``kill`` inputs go straight into a register at the west edge, and result
+outputs and ``issue_ready`` come straight from a register at their edge. The
+port register can lie 30 ps from the mean arrival, on the side that shortens
+the path. The delays and the time left inside the macro are given below.
+
+=====================  ========  ==================================  ========
+Ports                  External  Derivation (ps)                     Inside
+=====================  ========  ==================================  ========
+``issue_*`` inputs     383 ps    851 - 383 - 26 - 35 - 30            377 ps
+``kill``               468 ps    851 - 468 - 26 - 35 - 30            292 ps
+``result_*`` outputs   426 ps    851 - 426 - 26 - 30 - 75            294 ps
+``issue_ready``        426 ps    851 - 426 - 26 - 30 - 75            294 ps
+``reg_*``              4 ns      10,000 - 4,000 - 26 - 35            5.9 ns
+All ports, shift       4 ns      10,000 - 4,000 - 26 - 35            5.9 ns
+=====================  ========  ==================================  ========
+
+The inside figure is the time for the input buffer and the wire to the
+register, or for the wire and output buffer from the register to the pin. The
+AND gate that the reset places after the ``issue_ready`` register is part of
+that output path.
+
+Exceptions
+==========
+
+The reset nets from the synchronizers and the handshake crossings carry a
+``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``. Hold
+has no meaning on an asynchronous crossing, and the maximum delay keeps the
+held request data settled before the synchronized request is seen. There is no
+multicycle path and no clock group.
+
+=============================
+Verification and sign-off
+=============================
+
+The specification and a Python reference model come before the RTL. The model
+follows the algorithm, tables, widths and truncations of the unit, and is
+cross-checked against the decimal arithmetic of the Python standard library.
+The reference results and the square-root oracle are defined in Interface,
+section 3.
+
+The self-checking testbench is written from this specification and from
+Interface by an engineer other than the author of the RTL. Its runs cover the
+special operands and exceptions, random divides and square roots in both
+formats and all eight rounding modes, the cases of the Design review,
+back-to-back issue, kill timing, each reset alone and in mid-traffic, the
+table load and the register port, a planted parity error and a sustained
+workload. The workload run prints ``FIGURE div128_cycles N``, where N is the
+longest decimal128 divide latency of the run, measured as Interface, section 2
+defines it. The same run gives the activity for power.
+
+Sign-off runs with the configuration ``signoff/dfdiv.toml`` in modes ``func``
+and ``shift``, and the final netlist is proved equal to the RTL by equivalence
+checking. Scripts of the project cover the scan shift simulation through each
+chain, a four-state simulation in which no control output is unknown after
+reset, insertion delay and skew, utilization, the SLVT share, the pin
+alignment and the floorplan targets. Figures that rest on the typical-only
+SRAM model are reported as estimates.
+
+.. [WS07] L.-K. Wang and M. J. Schulte, "A Decimal Floating-Point Divider
+   Using Newton-Raphson Iteration", Journal of VLSI Signal Processing 49,
+   pp. 3-18, 2007.
