@@ -10,14 +10,15 @@ module ICGx1_ASAP7_75t_R (
   input  wire CLK
 );
 
-  reg enable_latch;
+  logic enable_latch;
 
   // Enable latch
-  // Transparent while CLK is low, so the enable is frozen for the high phase
-  // and GCLK cannot glitch.
-  always @(CLK or ENA or SE) begin
+  // Written as always_latch with a blocking update. An event-driven latch
+  // with a nonblocking update raced a reset edge that fell on the clock's
+  // falling edge in Verilator and let GCLK miss a rising edge.
+  always_latch begin
     if (!CLK)
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
   end
 
   assign GCLK = CLK & enable_latch;
