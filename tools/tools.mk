@@ -1,0 +1,33 @@
+# ============================================================================
+# tools.mk
+# Tool commands for synthesis and layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL   = gatesyn
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN    = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# The log line that gives cells, area and the foretold slack
+SYNTH_SUMMARY = FLOW-040
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The OpenROAD flow runs every layout step through this program.
+export OPENROAD_EXE = /usr/local/bin/laypnr
+LAYOUT_RUN          = $(OPENROAD_EXE) -exit -no_init
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+check-tools:
+	@for command in $(SYNTH_TOOL) $(OPENROAD_EXE) yosys taskset; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+	@test -f $(FLOW_HOME)/Makefile || { echo "no OpenROAD flow in $(FLOW_HOME)"; exit 1; }
