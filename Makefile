@@ -5,7 +5,7 @@
 
 FLOW_HOME       ?= /opt/orfs/flow
 BUILD           ?= build
-DIGITS_PER_PASS ?= 12
+DIGITS_PER_PASS ?= 16
 THREADS         ?= 8
 CPUS            ?= 0-7
 

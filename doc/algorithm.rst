@@ -369,7 +369,7 @@ Latencies count the edges from the transfer edge to the edge at which
 Stage                                  Cycles
 =====================================  ======
 issue register and unpack              2
-seed table read                        2
+seed table read                        3
 each multiply                          P + 4
 Q'' before the check step              1
 round                                  1
@@ -382,34 +382,35 @@ where the microprogram gives a wait. The latencies of each operation are listed
 below for three widths, without and with one stage added to the multiply
 pipeline. Special results (NaN, infinity, zero operands and invalid cases)
 take 5 cycles. A parity error ends the operation 3 cycles after the seed
-read, with a latency of 7 cycles.
+result, with a latency of 8 cycles.
 
 ==================  ======  ======  ======  ======  ======  ======
 Operation           8       12      16      8 +1    12 +1   16 +1
 ==================  ======  ======  ======  ======  ======  ======
-divide, decimal64   61      59      56      70      68      65
-divide, decimal128  78      74      69      89      85      80
-root, decimal64     85      81      76      97      93      88
-root, decimal128    114     106     98      129     121     113
+divide, decimal64   62      60      57      71      69      66
+divide, decimal128  79      75      70      90      86      81
+root, decimal64     86      82      77      98      94      89
+root, decimal128    115     107     99      130     122     114
 ==================  ======  ======  ======  ======  ======  ======
 
-The decimal128 divide at 12 digits a pass runs as listed below, in cycles
-after the transfer edge. It takes 74 cycles against the bound of 90.
+The decimal128 divide at 16 digits a pass, the chosen width, runs as listed
+below, in cycles after the transfer edge. It takes 70 cycles against the bound
+of 90.
 
 ========  =====  ====
 Step      Start  Done
 ========  =====  ====
-seed      4      9
-w1        9      14
-r1        14     19
-w2        19     24
-r2        24     29
-w3        29     35
-r3        35     41
-w4        41     48
-r4        48     54
-quotient  54     62
-check     63     70
+seed      5      10
+w1        10     15
+r1        15     20
+w2        20     25
+r2        25     30
+w3        30     35
+r3        35     40
+w4        40     46
+r4        46     51
+quotient  51     58
+check     59     66
 ========  =====  ====
 
 The command ``python3 -m model.microcode 8 12 16`` prints these latencies from

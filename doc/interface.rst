@@ -428,7 +428,8 @@ outcomes.
    * - table read while an operation runs
      - The stored word is returned, and the operation is not affected.
    * - PARITY_ERRORS write and a parity error counted at the same edge
-     - Free. The counter holds ``reg_wdata[15:0]`` or one more than that.
+     - The write wins. The counter holds ``reg_wdata[15:0]`` and the error
+       is not counted.
    * - kill of an operation whose seed read had a parity error
      - No result is returned. Whether PARITY_ERRORS counts the error is
        free.

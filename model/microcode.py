@@ -171,7 +171,7 @@ def program(opcode, format_code):
 
 # Cycles counted from the transfer edge, at which the issue registers load.
 UNPACK_LATENCY = 2
-SEED_LATENCY = 2
+SEED_LATENCY = 3
 MULTIPLY_OVERHEAD = 4
 ADJUST_LATENCY = 1
 ROUND_LATENCY = 1

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dfdiv #(
-  parameter int DIGITS_PER_PASS = 12
+  parameter int DIGITS_PER_PASS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

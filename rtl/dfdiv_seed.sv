@@ -93,9 +93,9 @@ module dfdiv_seed (
     endcase
   endfunction
 
-  // The index is looked up rather than added up, because it feeds the SRAM
-  // address and clock gate enables in the same cycle. Codes that are not
-  // digits, and x1 = 0, are don't-cares.
+  // The index is looked up rather than added up, to keep the path into the
+  // access registers short. Codes that are not digits, and x1 = 0, are
+  // don't-cares.
   typedef logic [7:0] index_table_t [4096];
 
   function automatic index_table_t index_table();
@@ -135,39 +135,59 @@ module dfdiv_seed (
   // SRAM access
   // ==========================================================================
 
-  // A seed read always wins. Reads come at most once per operation, so a
-  // table access waits one cycle at most.
+  // Every access is chosen one cycle ahead and registered, so the SRAM pins
+  // are driven straight from flops. The row of macros lies far from the
+  // logic that computes the index, and a direct path missed the clock.
+  // A seed read always wins, and a table access waits one cycle at most.
   logic        table_go;
-  logic        table_done;
-  logic [11:0] sram_enable;
-  logic [5:0]  sram_address;
-  logic        sram_write;
+  logic        table_stage1;
+  logic        table_stage2;
+  logic        seed_stage1;
+  logic [11:0] access_enable;
+  logic [5:0]  access_address;
+  logic        access_write;
+  logic [20:0] access_wdata;
   logic [20:0] sram_rdata [12];
   logic [11:0] data_select;
 
-  assign table_go     = tbl_req && !table_done && !read && !rst;
-  assign sram_address = read ? seed_index[5:0] : tbl_index[5:0];
-  assign sram_write   = table_go && tbl_write;
+  assign table_go = tbl_req && !table_stage1 && !table_stage2 && !read && !rst;
 
-  always_comb begin
-    if (rst)
-      sram_enable = 12'd0;
-    else if (read)
-      sram_enable = seed_select;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_enable <= 12'd0;
+      access_write  <= 1'b0;
+    end else if (read) begin
+      access_enable <= seed_select;
+      access_write  <= 1'b0;
+    end else if (table_go) begin
+      access_enable <= table_select;
+      access_write  <= tbl_write;
+    end else begin
+      access_enable <= 12'd0;
+      access_write  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read)
+      access_address <= seed_index[5:0];
     else if (table_go)
-      sram_enable = table_select;
-    else
-      sram_enable = 12'd0;
+      access_address <= tbl_index[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_go)
+      access_wdata <= tbl_wdata;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_recip
     dfdiv_sram u_sram_recip (
       .clk     (clk),
       .test_se (scan_en),
-      .enable  (sram_enable[m]),
-      .write   (sram_write),
-      .address (sram_address),
-      .wdata   (tbl_wdata),
+      .enable  (access_enable[m]),
+      .write   (access_write),
+      .address (access_address),
+      .wdata   (access_wdata),
       .rdata   (sram_rdata[m])
     );
   end
@@ -176,21 +196,25 @@ module dfdiv_seed (
     dfdiv_sram u_sram_root (
       .clk     (clk),
       .test_se (scan_en),
-      .enable  (sram_enable[4+m]),
-      .write   (sram_write),
-      .address (sram_address),
-      .wdata   (tbl_wdata),
+      .enable  (access_enable[4+m]),
+      .write   (access_write),
+      .address (access_address),
+      .wdata   (access_wdata),
       .rdata   (sram_rdata[4+m])
     );
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_select <= 12'd0;
-      table_done  <= 1'b0;
+      data_select  <= 12'd0;
+      table_stage1 <= 1'b0;
+      table_stage2 <= 1'b0;
+      seed_stage1  <= 1'b0;
     end else begin
-      data_select <= sram_enable;
-      table_done  <= table_go;
+      data_select  <= access_enable;
+      table_stage1 <= table_go;
+      table_stage2 <= table_stage1;
+      seed_stage1  <= read;
     end
   end
 
@@ -203,7 +227,7 @@ module dfdiv_seed (
       word = word | (sram_rdata[k] & {21{data_select[k]}});
   end
 
-  assign tbl_ack   = table_done;
+  assign tbl_ack   = table_stage2;
   assign tbl_rdata = word;
 
   // ==========================================================================
@@ -218,7 +242,7 @@ module dfdiv_seed (
     if (rst)
       read_pending <= 1'b0;
     else
-      read_pending <= read;
+      read_pending <= seed_stage1;
   end
 
   always_ff @(posedge clk) begin

@@ -161,7 +161,8 @@ module regs_tb;
     ack_last = reg_ack;
   end
 
-  // A table access waits at most one cycle behind a seed read.
+  // A table access waits at most one cycle behind a seed read. Without a
+  // read, tbl_ack comes two cycles after tbl_req rises.
   int table_wait = 0;
 
   always @(core_sample) begin
@@ -169,7 +170,7 @@ module regs_tb;
       table_wait = table_wait + 1;
     else
       table_wait = 0;
-    if (table_wait > 2) begin
+    if (table_wait > 3) begin
       $error("table access waited %0d cycles at %0t", table_wait, $time);
       errors++;
     end
@@ -266,14 +267,16 @@ module regs_tb;
     core_edge();
     read  <= 1'b0;
     x_top <= 32'hxxxx_xxxx;
-    @(core_sample);
-    if (valid) begin
-      $error("valid one cycle after read at %0t", $time);
-      errors++;
+    repeat (2) begin
+      @(core_sample);
+      if (valid) begin
+        $error("valid early after read at %0t", $time);
+        errors++;
+      end
     end
     @(core_sample);
     if (!valid) begin
-      $error("no valid two cycles after read at %0t", $time);
+      $error("no valid three cycles after read at %0t", $time);
       errors++;
     end
     c0_out           = c0;
@@ -428,7 +431,7 @@ module regs_tb;
               x_top  <= entry[99:68];
               core_edge();
               read <= 1'b0;
-              repeat (2) @(core_sample);
+              repeat (3) @(core_sample);
               got_c0    = c0;
               got_x_mod = x_mod;
               if (!valid) begin
