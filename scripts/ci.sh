@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Project test command, as run by continuous integration
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export HOME="${HOME:-$(mktemp -d)}"
+export TMPDIR=/tmp
+THREADS="${THREADS:-8}"
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Model and unit tests
+# ----------------------------------------------------------------------------
+
+step model-tests python3 -m pytest -q -p no:cacheprovider tests/model tests/unit/regs tests/unit/units
+step multiplier-test bash tests/unit/mul/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off: sources, bench, coverage and mutants
+# ----------------------------------------------------------------------------
+
+step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,coverage,mutants \
+  -j "$THREADS" --out build/signoff/ci-function
+
+# ----------------------------------------------------------------------------
+# Layout flow and its checks
+# ----------------------------------------------------------------------------
+
+step flow env THREADS="$THREADS" bash scripts/ci_flow.sh
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
