@@ -40,11 +40,13 @@ partition boundary. The synthesized netlist is held under about 100,000 cells,
 which is what one sign-off level can take on ASAP7.
 
 The array width is set by the parameter ``DIGITS_PER_PASS`` of ``dfdiv``, the
-number of multiplier digits retired in one pass. It is planned at 12 and may
+number of multiplier digits retired in one pass. It was planned at 12 and may
 take any value from 4 to 16. After the first synthesis it is set to the value
 whose cell count comes nearest 80,000, among the values at which a decimal128
 divide still meets its latency bound with one multiply stage added during
-timing closure. That rule excludes values below 8.
+timing closure. That rule excludes values below 8. The first synthesis gave
+55,727 cells at 12 and 65,153 at 16, so the width is 16, at which a decimal128
+divide takes 70 cycles (81 with one added stage).
 
 The principal figures of the macro are listed below. Figures marked as
 estimates are planned values that the layout runs will replace.
@@ -57,9 +59,9 @@ Formats                        decimal64, decimal128 (DPD)
 Core clock ``clk``             851 ps at SS, 0.63 V, 100 °C
 Register clock ``reg_clk``     10 ns, asynchronous to ``clk``
 Decimal128 divide latency      90 cycles at most
-Standard cells                 about 80,000 placed (estimate)
+Standard cells                 65,079 synthesized at width 16
 SRAM macros                    12 x fakeram7_64x21
-Core outline                   about 116 um x 174 um (estimate)
+Die outline                    102.06 um x 153.09 um at width 16
 Utilization                    63 %
 SLVT cells                     32 % of all cells at most
 Static IR drop                 2 % per rail
@@ -305,22 +307,23 @@ Outline
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 63 %
 utilization. Utilization is the standard-cell area of the netlist that enters
 placement, scan flops included, plus the area of the twelve SRAMs, over the
-core area. The planned outline is derived below from an average cell area of
-about 0.15 um² (estimate).
+core area. The outline of the chosen width is derived below from the
+netlist that enters placement (width 16, scan flops included).
 
 ===================================  ======================================  ============
 Quantity                             Derivation                              Value
 ===================================  ======================================  ============
-Standard-cell area                   80,000 x 0.15 um²                       12,000 um²
+Standard-cell area                   65,079 cells with scan flops            8,774 um²
 SRAM area                            12 x 5.51 um x 11.20 um                 740 um²
-Placed area                          sum of the above                        12,740 um²
-Core area                            12,740 um² / 0.63                       20,220 um²
-Core width W                         (20,220 um² / 1.5) :sup:`1/2`           116.1 um
-Core height H                        1.5 W                                   174.2 um
+Placed area                          sum of the above                        9,515 um²
+Core area                            9,515 um² / 0.63                        15,103 um²
+Core width W                         (15,103 um² / 1.5) :sup:`1/2`           100.3 um
+Core height H                        1.5 W                                   150.5 um
 ===================================  ======================================  ============
 
-The final outline is computed by the flow from the area of the real netlist
-with the same rule, and is snapped to whole rows of 0.27 um.
+The flow computes the outline from the netlist by the same rule and snaps it
+to whole sites and rows, which gives a core of 15,078 um² (63.10 %) and a die
+of 102.06 um x 153.09 um with a margin of 1.08 um on every side.
 
 Regions
 =======
@@ -351,7 +354,7 @@ Quantity                             Derivation                              Val
 ===================================  ======================================  ============
 Pair width                           2 x 5.51 um + 4 um                      15.0 um
 Row length                           6 x 15.0 um                             90.1 um
-Spare width in the row               116.1 um - 90.1 um                      26.0 um
+Spare width in the row               99.9 um - 90.1 um                       9.8 um
 Row height                           macro height                            11.2 um
 Hold buffers per macro               29 inputs x 5 buffers                   145
 Buffer area per pair                 2 x 145 x 0.073 um² (BUFx2)             21 um²
@@ -371,13 +374,13 @@ edge, and each pin is allowed two tracks to keep pins off adjacent tracks.
 ======  =====  ====  ==================================  =============  =======
 Edge    Layer  Pins  Tracks on the edge                  Tracks needed  Share
 ======  =====  ====  ==================================  =============  =======
-West    M4     271   174.2 um / 48 nm = 3,629            542            15 %
-East    M4     141   174.2 um / 48 nm = 3,629            282            8 %
-South   M5     110   116.1 um / 48 nm = 2,418            220            9 %
+West    M4     271   150.9 um / 48 nm = 3,143            542            17 %
+East    M4     141   150.9 um / 48 nm = 3,143            282            9 %
+South   M5     110   99.9 um / 48 nm = 2,081             220            11 %
 ======  =====  ====  ==================================  =============  =======
 
 The 256 operand pins on the west edge therefore fit with a wide margin.
-Spread evenly over the edge, each bit position gets about 1.36 um, or 28 M4
+Spread evenly over the edge, each bit position gets about 1.18 um, or 24 M4
 tracks, for its two operand pins on the west and its result pin on the same
 track on the east.
 
