@@ -36,7 +36,8 @@
       "+test=reg_reset",
       "+test=registers",
       "+test=parity +reg_period_ns=2",
-      "+test=workload +reg_period_ns=2"
+      "+test=workload +reg_period_ns=2",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

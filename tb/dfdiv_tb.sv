@@ -479,6 +479,31 @@ module dfdiv_tb;
     reg_req = 1'b0;
   endtask
 
+  // A bridge clocked by reg_clk keeps reg_req high and drives the next
+  // address and data just after the edge at which it samples reg_ack.
+  task automatic bridge_access(input bit write, input logic [13:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data);
+    int waited = 0;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = write ? data : $urandom();
+    forever begin
+      @(reg_sample);
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("bridge: no reg_ack within %0d cycles for %s of %h",
+                       REG_TIMEOUT, write ? "write" : "read", address));
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    @(posedge reg_clk);
+    #0.020;
+  endtask
+
   // --------------------------------------------------------------------------
   // Tables and firmware
   // --------------------------------------------------------------------------
@@ -796,6 +821,8 @@ module dfdiv_tb;
 
   task automatic test_core_reset();
     real fractions[$] = '{0.05, 0.3, 0.5, 0.7, 0.95};
+    int  lead_ps[$]   = '{300, 30, 150, 450, 700};
+    int  period_ps    = int'(clk_period_ns * 1000.0);
     load_vectors("random.vec");
     run_vectors(0, 8, 1);
 
@@ -852,6 +879,58 @@ module dfdiv_tb;
         join
         enable_unit();
       end
+    end
+
+    // rst_n falling late in the cycle that ends with the result edge
+    foreach (lead_ps[step]) begin
+      int     latency;
+      int     outcomes_before;
+      longint issue_edge;
+      issue_vector(24 + step);
+      wait_idle();
+      latency = last_latency;
+      outcomes_before = results + reset_drops;
+      issue_vector(24 + step);
+      issue_edge = last_transfer_edge;
+      while (edge_number < issue_edge + latency - 2)
+        @(negedge clk);
+      @(posedge clk);
+      #((period_ps - lead_ps[step]) / 1000.0);
+      rst_n = 1'b0;
+      fork
+        release_core_reset();
+        expect_core_reset_state();
+      join
+      if (results + reset_drops != outcomes_before + 1)
+        fail($sformatf("rst_n %0d ps before the result edge: %0d results and drops, 1 expected",
+                       lead_ps[step], results + reset_drops - outcomes_before));
+      enable_unit();
+    end
+
+    // The first operation after a reset is transferred as early as the
+    // ENABLE write held through the reset allows, then later by one cycle
+    // per round.
+    for (int delay = 0; delay < 10; delay++) begin
+      int results_before;
+      wait_idle();
+      results_before = results;
+      rst_n = 1'b0;
+      fork
+        release_core_reset();
+        begin
+          wait_core_edges(2);
+          enable_unit();
+        end
+        // A wait on rst_n here kept the reset synchronizer from being
+        // cleared in Verilator, so the release is counted in edges.
+        begin
+          wait_core_edges(CLEAR_EDGES + 2 + delay);
+          issue_vector(32 + delay);
+        end
+      join
+      wait_idle();
+      if (results != results_before + 1)
+        fail($sformatf("no result for the operation issued %0d cycles after the reset", delay));
     end
 
     // reset in mid-traffic, then the tables must still hold
@@ -1004,9 +1083,50 @@ module dfdiv_tb;
     reg_expect(CONTROL, 32'h1, "CONTROL, request held");
     reg_release();
 
+    bridge_burst();
+
     load_vectors("review.vec");
     run_vectors(0, 16, 2);
     read_back_lines('{0, 16, 255, 256, 272, 511, 512, 767});
+  endtask
+
+  // Every word of a burst through the bridge must land, and the tables are
+  // restored through the bridge as well.
+  task automatic bridge_burst();
+    int          lines[$];
+    logic [31:0] pattern;
+    logic [31:0] data;
+    for (int line = 240; line < 256; line++)
+      lines.push_back(line);
+    for (int line = 504; line < 520; line++)
+      lines.push_back(line);
+
+    @(posedge reg_clk);
+    #0.020;
+    foreach (lines[index]) begin
+      pattern = {11'b0, table_image[lines[index]][20:0] ^ 21'(32'h0A5A5 * (index + 1))};
+      bridge_access(1'b1, table_address(lines[index]), pattern | 32'hFFE0_0000, data);
+    end
+    bridge_access(1'b1, PARITY_ERRORS, 32'h0000_5A5A, data);
+    foreach (lines[index]) begin
+      pattern = {11'b0, table_image[lines[index]][20:0] ^ 21'(32'h0A5A5 * (index + 1))};
+      bridge_access(1'b0, table_address(lines[index]), 32'h0, data);
+      if (data !== pattern)
+        fail($sformatf("bridge: word %h read %h, %h written", table_address(lines[index]), data, pattern));
+    end
+    bridge_access(1'b0, PARITY_ERRORS, 32'h0, data);
+    if (data !== 32'h0000_5A5A)
+      fail($sformatf("bridge: PARITY_ERRORS read %h, 00005a5a written", data));
+
+    foreach (lines[index])
+      bridge_access(1'b1, table_address(lines[index]), table_image[lines[index]], data);
+    bridge_access(1'b1, PARITY_ERRORS, 32'h0, data);
+    foreach (lines[index]) begin
+      bridge_access(1'b0, table_address(lines[index]), 32'h0, data);
+      if (data !== {11'b0, table_image[lines[index]][20:0]})
+        fail($sformatf("bridge: word %h read %h after the restore", table_address(lines[index]), data));
+    end
+    reg_req = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1092,6 +1212,72 @@ module dfdiv_tb;
     run_vectors(0, 64, 0);
     run_vectors(304, 64, 0);
     hold_valid = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // A read of ID is under way when a one-cycle register reset arrives. The
+  // requester then either drops reg_req or asks for PARITY_ERRORS in the
+  // first cycle after the reset, which must return that register alone.
+  task automatic reset_under_request(input bit move_on, input logic [31:0] counter);
+    int acks_before;
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = ID;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    acks_before = acks;
+    if (move_on) begin
+      reg_addr = PARITY_ERRORS;
+      forever begin
+        @(reg_sample);
+        if (reg_ack === 1'b1)
+          break;
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail("no reg_ack for the request made after a test-mode register reset");
+          break;
+        end
+      end
+      if (reg_ack === 1'b1 && reg_rdata !== counter)
+        fail($sformatf("read of PARITY_ERRORS after a test-mode register reset returned %h, expected %h",
+                       reg_rdata, counter));
+      @(negedge reg_clk);
+    end
+    reg_req = 1'b0;
+    repeat (40)
+      @(negedge reg_clk);
+    if (acks != acks_before + int'(move_on))
+      fail($sformatf("%0d acknowledges after a test-mode register reset, %0d expected",
+                     acks - acks_before, int'(move_on)));
+  endtask
+
+  // The resets bypass their synchronizers, so each domain is in reset
+  // exactly while its pin is low.
+  task automatic test_test_mode();
+    load_vectors("specials.vec");
+    run_vectors(0, 24, 1);
+
+    reg_write_word(PARITY_ERRORS, 32'h0000_0777);
+    reset_under_request(1'b1, 32'h0000_0777);
+    reset_under_request(1'b0, 32'h0000_0777);
+    reset_under_request(1'b1, 32'h0000_0777);
+    reg_expect(CONTROL, 32'h1, "CONTROL after test-mode register resets");
+
+    issue_vector(24);
+    rst_n = 1'b0;
+    fork
+      release_core_reset();
+      expect_core_reset_state();
+    join
+    enable_unit();
+    run_vectors(25, 24, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1185,8 +1371,14 @@ module dfdiv_tb;
     join_none
 
     load_table_image();
+    test_mode = test == "test_mode";
     power_on_reset();
-    firmware_start(37);
+
+    // Test mode runs specials only, which read no table.
+    if (test_mode)
+      enable_unit();
+    else
+      firmware_start(37);
 
     case (test)
       "specials": begin
@@ -1203,6 +1395,7 @@ module dfdiv_tb;
       "registers":    test_registers();
       "parity":       test_parity();
       "workload":     test_workload();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
