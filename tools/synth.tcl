@@ -52,7 +52,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The inner stages guide eqcheck from the RTL to the routed netlist.
+set stages [setting STAGES_DIR]
+synthesize -effort [setting SYNTH_EFFORT medium] {*}[expr {$stages eq "" ? {} : [list -stages $stages]}]
 
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt

@@ -23,11 +23,21 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_RUN          = $(OPENROAD_EXE) -exit -no_init
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# flow/cts_tree.tcl builds the trees. laypnr's builder spends skew on timing
+# unless -max_skew bounds it (25 ps, with its reserve for routing), and
+# -keep_tree has the flow's own call keep the trees that the hook built.
+export CLOCK_TREE_OPTIONS = -max_skew 25
+export CTS_ARGS           = -keep_tree -apply_ndr none
+
+# ----------------------------------------------------------------------------
 # Presence
 # ----------------------------------------------------------------------------
 
 check-tools:
-	@for command in $(SYNTH_TOOL) $(OPENROAD_EXE) yosys taskset; do \
+	@for command in $(SYNTH_TOOL) $(OPENROAD_EXE) eqcheck yosys taskset; do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
 	@test -f $(FLOW_HOME)/Makefile || { echo "no OpenROAD flow in $(FLOW_HOME)"; exit 1; }
