@@ -19,8 +19,29 @@ include $(TOOLS_DIR)/tools.mk
 
 PIN = taskset -c $(CPUS)
 
-.PHONY: all synth floorplan place check-floorplan check-cells check-tools widths clean
-all: place
+# Timer for the project's own checks on the final layout
+TIMER ?= openroad
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content or the given settings change. A touched but unchanged file,
+# or a fresh checkout, then leaves a built stage alone.
+STAMPS = $(BUILD)/stamps
+
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$1.sha256: $2 FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $2; echo '$3'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place cts route eco final signoff check-floorplan check-cells check-clocks \
+        check-tools widths clean FORCE
+all: final
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -41,9 +62,13 @@ SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 synth: $(SYNTH_DIR)/dfdiv.v
 
-$(SYNTH_DIR)/dfdiv.v: $(RTL_FILES) constraints/dfdiv_func.sdc flow/cells.mk $(SYNTH_SCRIPT)
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/dfdiv_func.sdc flow/cells.mk $(SYNTH_SCRIPT),DIGITS_PER_PASS=$(DIGITS_PER_PASS)))
+
+$(SYNTH_DIR)/dfdiv.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
 	@DESIGN_NAME=dfdiv RESULTS_DIR=$(@D) DIGITS_PER_PASS=$(DIGITS_PER_PASS) NUM_CORES=$(THREADS) \
+	STAGES_DIR=$(@D)/stages \
 	LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" DONT_USE_CELLS="$(DESIGN_DONT_USE)" \
 	VERILOG_FILES="$(RTL_FILES)" SDC_FILE=constraints/dfdiv_func.sdc \
 	$(PIN) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -77,7 +102,9 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/cells.mk flow/outline.tcl flow/scan.tcl 
 
 floorplan: $(FLOORPLAN_DIR)/dfdiv_floorplan.def
 
-$(FLOORPLAN_DIR)/2_floorplan.odb: $(SYNTH_DIR)/dfdiv.v $(FLOORPLAN_SCRIPTS)
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/dfdiv.v $(FLOORPLAN_SCRIPTS)))
+
+$(FLOORPLAN_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	$(ORFS) $(call stage_dirs,floorplan) do-yosys do-1_synth do-floorplan
@@ -87,7 +114,9 @@ $(FLOORPLAN_DIR)/dfdiv_floorplan.def: $(FLOORPLAN_DIR)/2_floorplan.odb
 
 place: $(PLACE_DIR)/dfdiv_placed.def
 
-$(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/dfdiv_floorplan.def flow/scan_stitch.tcl flow/config.mk
+$(eval $(call stamp,place,$(FLOORPLAN_DIR)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk))
+
+$(PLACE_DIR)/3_place.odb: $(STAMPS)/place.sha256 $(FLOORPLAN_DIR)/dfdiv_floorplan.def
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	cp $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/2_floorplan.sdc $(@D)/
@@ -95,6 +124,70 @@ $(PLACE_DIR)/3_place.odb: $(FLOORPLAN_DIR)/dfdiv_floorplan.def flow/scan_stitch.
 
 $(PLACE_DIR)/dfdiv_placed.def: $(PLACE_DIR)/3_place.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(@D)/logs/write_def.log 2>&1
+
+# Clock trees, routing and the final layout follow the same pattern. The ECO
+# stage starts from the routed database and hands its result to the final
+# stage, so the final layout always carries the last ECO.
+CTS_DIR   = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+ECO_DIR   = $(BUILD)/eco
+FINAL_DIR = $(BUILD)/final
+
+cts: $(CTS_DIR)/4_cts.odb
+
+$(eval $(call stamp,cts,$(PLACE_DIR)/3_place.odb $(PLACE_DIR)/3_place.sdc flow/cts.mk flow/cts_tree.tcl \
+                        flow/cts_hang.tcl flow/cts_repair.tcl constraints/dfdiv_func.sdc $(TOOLS_DIR)/tools.mk))
+
+$(CTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(PLACE_DIR)/3_place.odb $(PLACE_DIR)/3_place.sdc $(@D)/
+	$(ORFS) $(call stage_dirs,cts) do-cts
+
+route: $(ROUTE_DIR)/5_route.odb
+
+$(eval $(call stamp,route,$(CTS_DIR)/4_cts.odb $(CTS_DIR)/4_cts.sdc flow/route.mk))
+
+$(ROUTE_DIR)/5_route.odb: $(STAMPS)/route.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(CTS_DIR)/4_cts.odb $(CTS_DIR)/4_cts.sdc $(@D)/
+	$(ORFS) $(call stage_dirs,route) do-route
+
+eco: $(ECO_DIR)/5_route.odb
+
+# The flow repairs the functional mode only, so scan shift gets its first
+# hold repair here, on extracted wires.
+ECO_MODES = shift func
+
+$(eval $(call stamp,eco,$(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.sdc flow/route.mk flow/eco.tcl \
+                        $(foreach mode,$(ECO_MODES),constraints/dfdiv_$(mode).sdc)))
+
+$(ECO_DIR)/5_route.odb: $(STAMPS)/eco.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	cp $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.sdc $(@D)/
+	for mode in $(ECO_MODES); do \
+	  $(ORFS) $(call stage_dirs,eco) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco_$$mode \
+	    ECO_SDC=$(abspath constraints)/dfdiv_$$mode.sdc > /dev/null || exit 1; \
+	  grep "^ECO" $(@D)/logs/eco_$$mode.log; \
+	done
+
+final: $(FINAL_DIR)/dfdiv_final.def $(FINAL_DIR)/dfdiv.gds
+
+$(eval $(call stamp,final,$(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc flow/route.mk flow/final_layers.tcl))
+
+$(FINAL_DIR)/6_final.odb: $(STAMPS)/final.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc $(@D)/
+	$(ORFS) $(call stage_dirs,final) do-finish do-gds
+
+$(FINAL_DIR)/dfdiv_final.def: $(FINAL_DIR)/6_final.odb
+	cp $(@D)/6_final.def $@
+
+$(FINAL_DIR)/dfdiv.gds: $(FINAL_DIR)/6_final.odb
+	cp $(@D)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -108,5 +201,26 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 	python3 scripts/vt_share.py --label synthesis $(SYNTH_DIR)/dfdiv.v
 	python3 scripts/vt_share.py --label placement $(PLACE_DIR)/dfdiv_placed.def
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# A whole sign-off run takes about 36 GB, so a second one is refused while
+# another is under way on the machine.
+signoff: final check-floorplan check-cells check-clocks equiv
+	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
+	signoff run signoff/dfdiv.toml
+
+# Insertion delay, skew and port-register spread on the final layout. The
+# limits can be tightened here, e.g. CLOCK_WINDOW="320 360".
+check-clocks: $(FINAL_DIR)/dfdiv_final.def
+	$(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=clock_check \
+	  RUN_SCRIPT=$(abspath scripts/clock_check.tcl) CHECK_DEF=$(abspath $<) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
+	  CLOCK_WINDOW="$(CLOCK_WINDOW)" CLOCK_SKEW=$(CLOCK_SKEW) PORT_SPREAD=$(PORT_SPREAD)
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMPS)
+
+include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/sim.mk

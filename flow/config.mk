@@ -72,3 +72,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+# Each later stage keeps its settings in a file of its own, so that a change
+# there reruns only that stage and those after it.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

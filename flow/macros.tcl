@@ -48,7 +48,12 @@ proc site_ceil {length site_width} {
 # west). Pairs stand back to back, so only the channels hold cells.
 set channel     [expr {round($::env(SRAM_CHANNEL) / $site_width) * $site_width}]
 set right_start [expr {[site_ceil $sram_width $site_width] + $channel}]
-set pair_pitch  [site_ceil [expr {$right_start + $sram_width}] $site_width]
+
+# Back-to-back SRAMs keep the M4 spacing of wide metal (0.072 um) between
+# their supply bars. Rounding up to the site alone left 0.052 um, and the
+# router flagged every such edge.
+set pair_gap    0.072
+set pair_pitch  [site_ceil [expr {$right_start + $sram_width + $pair_gap}] $site_width]
 set row_width   [expr {6 * $pair_pitch}]
 set spare       [expr {$core_right - $core_left - $row_width}]
 if {$spare < 0} {

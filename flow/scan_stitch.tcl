@@ -94,6 +94,10 @@ proc port_buffer {port_name {driver NULL}} {
     set x    [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
     $buffer setLocation $x [$core yMin]
     $buffer setPlacementStatus PLACED
+
+    # Repair sees no timing on the scan inputs in functional mode and took
+    # out ten of these buffers, so they are kept by dont_touch.
+    $buffer setDoNotTouch 1
     return $inner
 }
 
@@ -105,6 +109,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set tied   [$output getNet]
     if {$tied ne "NULL"} {
         $output disconnect
+
+        # Synthesis may share one tie net among the ports and constant
+        # register inputs. Such a net keeps its loads but loses the port's
+        # name, so that no netlist shows it as a second driver of scan_out.
+        if {![string match "scan_tie_low_*" [$tied getName]]} {
+            $tied rename "scan_tie_low_$chain"
+        }
         dict set freed [$tied getName] 1
     }
 

@@ -22,18 +22,38 @@ make check-tools
 command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Synthesis, floorplan and placement
+# Synthesis to the final layout
 # ----------------------------------------------------------------------------
 
+# The final stage only adds fill and writes the DEF and GDS that sign-off
+# reads, so the routed design is judged as the final one.
 make THREADS="$THREADS" CPUS="$CPUS" place
+make THREADS="$THREADS" CPUS="$CPUS" final
 
 # ----------------------------------------------------------------------------
-# Checks
+# Placement checks
 # ----------------------------------------------------------------------------
 
 status=0
 make check-floorplan || status=1
 make check-cells || status=1
-signoff run signoff/dfdiv.toml --early build/place/dfdiv_placed.def -j "$THREADS" || status=1
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+# Unconstrained endpoints, constraints that match nothing, taps, macros,
+# supply pins, unrouted nets, router violations and slack at every corner in
+# both modes, on the final layout in place of the placed one. A miss that
+# signoff/pending lists leaves the verdict OPEN.
+signoff run signoff/dfdiv.toml --only constrained,sdc,exceptions,placement,macros,grid,routing,slack \
+    -j "$THREADS" --out build/signoff/ci || status=1
+make check-clocks || status=1
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+make THREADS="$THREADS" CPUS="$CPUS" equiv || status=1
 
 exit $status

@@ -1,0 +1,215 @@
+# ============================================================================
+# cts_hang.tcl
+# Clock pins moved to the tree net nearest the mean
+# ============================================================================
+
+set hang_radius    $::env(CLOCK_HANG_RADIUS)
+set hang_tolerance $::env(CLOCK_HANG_TOLERANCE)
+set hang_corners   {slow fast}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Rise arrival at a pin, midway between early and late.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# {corner arrival} at the output of a net's driver.
+proc net_arrival {net corners} {
+    set driver [net_driver $net]
+    set found {}
+    foreach corner $corners {
+        dict set found $corner [rise_arrival [sta_pin $driver] $corner]
+    }
+    return $found
+}
+
+proc iterm_centre {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set master [[$iterm getInst] getMaster]
+    list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Mean of each clock
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set hang_means {}
+foreach clock {clk reg_clk} {
+    foreach corner $hang_corners {
+        set total 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} {
+                continue
+            }
+            set time [rise_arrival $pin $corner]
+            if {$time ne ""} {
+                set total [expr {$total + $time}]
+                incr count
+            }
+        }
+        dict set hang_means $clock $corner [expr {$total / $count}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tree nets
+# ----------------------------------------------------------------------------
+
+# The gate or pin that a clock net comes from, past the buffers of the
+# trunk and the tree. A pin may only move between nets of one source: a net
+# behind another clock gate carries another enable.
+proc net_source {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Nets driven by the tree builder's buffers, with their source and their
+# pins' places.
+proc tree_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set places [lmap iterm [$net getITerms] { iterm_centre $iterm }]
+        lappend nets [list $net [net_source $net] $places]
+    }
+    return $nets
+}
+
+proc distance {point places} {
+    lassign $point x y
+    set best 1e12
+    foreach place $places {
+        lassign $place px py
+        set best [expr {min($best, abs($x - $px) + abs($y - $py))}]
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+
+# Moves a clock pin (iterm) whose sink arrives at sink_pin to the tree net
+# that puts it nearest the mean of its clock at both corners, if that gains
+# over a ps. The pin is taken to keep the delay that it has now behind its
+# net's driver, so nets are compared by their drivers' arrivals.
+proc hang {iterm sink_pin clock nets} {
+    upvar hang_means means hang_radius radius hang_corners corners
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set here   [$iterm getNet]
+    set before [net_arrival $here $corners]
+    set offset {}
+    set worst  0.0
+    foreach corner $corners {
+        set time [rise_arrival $sink_pin $corner]
+        dict set offset $corner [expr {$time - [dict get $before $corner]}]
+        set worst [expr {max($worst, abs($time - [dict get $means $clock $corner]))}]
+    }
+
+    set point  [iterm_centre $iterm]
+    set source [net_source $here]
+    set best_net  NULL
+    set best_miss $worst
+    foreach entry $nets {
+        lassign $entry net net_from places
+        if {$net eq $here || $net_from ne $source || [distance $point $places] > $radius * $dbu} {
+            continue
+        }
+        set arrival [net_arrival $net $corners]
+        set miss 0.0
+        foreach corner $corners {
+            set time [expr {[dict get $arrival $corner] + [dict get $offset $corner]}]
+            set miss [expr {max($miss, abs($time - [dict get $means $clock $corner]))}]
+        }
+        if {$miss < $best_miss - 1.0} {
+            set best_miss $miss
+            set best_net  $net
+        }
+    }
+    if {$best_net ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $best_net
+        estimate_parasitics -placement
+    }
+    return [list $worst $best_miss]
+}
+
+set nets [tree_nets]
+
+# SRAM clock gates, judged at the SRAM clock pin
+foreach entry $sram_gates {
+    lassign $entry inst gate net_name
+    set sink_pin [sta_pin [$inst findITerm clk]]
+    lassign [hang [$gate findITerm CLK] $sink_pin clk $nets] was now
+    puts [format "Hang: %s %.1f -> %.1f ps from the mean" [$inst getName] $was $now]
+}
+
+# Registers on port paths that lie far from the mean
+set port_inputs  [get_ports {issue_* kill reg_req reg_write reg_addr* reg_wdata*} -filter "direction == input"]
+set port_outputs [get_ports {issue_ready result_* reg_ack reg_rdata*}]
+set port_cells   {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+set moved 0
+foreach clock {clk reg_clk} {
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
+            continue
+        }
+        set far 0
+        foreach corner $hang_corners {
+            set gap [expr {abs([rise_arrival $pin $corner] - [dict get $hang_means $clock $corner])}]
+            if {$gap > $hang_tolerance} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        lassign [hang $iterm $pin $clock $nets] was now
+        puts [format "Hang: %s %.1f -> %.1f ps from the mean" [$inst getName] $was $now]
+        incr moved
+    }
+}
+puts "Hang: $moved port registers lay over $hang_tolerance ps from the mean"

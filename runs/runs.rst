@@ -1,0 +1,60 @@
+.. ===========================================================================
+.. runs.rst
+.. Layout runs that decided something
+.. ===========================================================================
+
+====================
+Layout runs
+====================
+
+1 Runs
+======
+
+Each run below was made at ``DIGITS_PER_PASS`` = 16 and decided a change to
+the flow. Setup and hold are the worst slack in ps over both corners of the
+functional mode, from the flow's own parasitics at the stage reached, unless
+the note says otherwise. Overflow is that of the first global route. Area is
+the cell area with the SRAMs and taps, in um2. The records of each run are in
+``cts_tree.rst`` and ``layout_first.rst``.
+
+====  ===========  =======  =====  =======  ========  =====  =======  ===========================
+Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
+====  ===========  =======  =====  =======  ========  =====  =======  ===========================
+1     clock tree   +0.2     0      +10.1    n/a       n/a    n/a      trees net by net, 8,311
+                                                                      hold buffers
+2     clock tree   n/a      n/a    n/a      n/a       n/a    n/a      one call, SRAM 204 ps late
+3     clock tree   n/a      n/a    n/a      n/a       n/a    n/a      gates two levels up, port
+                                                                      register 41 ps off
+4     route        +9.8     0      n/a      3         5      n/a      M4 spacing at SRAM pairs
+5     final        +7.3     0      +7.7     1         0      n/a      pair gap, clocks routed
+6     final        +24.9    0      +8.4     0         0      10,201   sign-off: func met, shift
+                                                                      hold -67.3, SRAM clocks
+                                                                      gated (equivalence)
+7     final        +20.5    0      +11.0    0         0      10,243   same-source moves, scan
+                                                                      buffers kept, ECO
+====  ===========  =======  =====  =======  ========  =====  =======  ===========================
+
+Runs 2 and 3 stopped after the tree, without repair. Run 4 gave its setup
+slack after global route, since it went no further.
+
+2 Sign-off timing
+=================
+
+Runs 6 and 7 were also timed by the sign-off command (``--only``). The table
+below gives its worst slack in ps for each mode and corner. In shift mode the
+setup slack is over 5 ns at every corner.
+
+======  ======  ===========  ===========  ===========  ===========
+Mode    Corner  Setup, 6     Hold, 6      Setup, 7     Hold, 7
+======  ======  ===========  ===========  ===========  ===========
+func    SS      +32.0        +27.5        +26.1        +28.4
+func    TT      +213.7       +17.7        +200.1       +18.8
+func    FF      +249.0       +9.2         +239.8       +11.0
+shift   SS      +5358.3      -67.3        +5319.3      +28.4
+shift   TT      +5563.2      -49.7        +5537.0      +18.8
+shift   FF      +5677.9      -40.9        +5657.6      +11.0
+======  ======  ===========  ===========  ===========  ===========
+
+In run 6 ten endpoints missed hold in shift mode, the worst from
+``scan_in[10]`` to the SI pin of its chain's first flop. The electrical check
+of run 6 failed on ten scan inputs without a buffer, and that of run 7 passed.
