@@ -37,6 +37,8 @@ make THREADS="$THREADS" CPUS="$CPUS" final
 status=0
 make check-floorplan || status=1
 make check-cells || status=1
+signoff run signoff/dfdiv.toml --early build/place/dfdiv_placed.def -j "$THREADS" \
+    --out build/signoff/ci-early || status=1
 
 # ----------------------------------------------------------------------------
 # Layout checks
