@@ -139,32 +139,33 @@ the new word.
 Measured figures
 ===================
 
-The figures below are filled in from the layout runs and the sustained
-workload run of the testbench. Layout has not yet been run, and no figure has
-been measured.
+The figures below were measured on the final layout at 16 digits per pass
+(the run recorded as run 7 in the layout runs) and in the sustained workload
+run of the testbench. Clock figures come from the project's clock check on
+the final DEF and SPEF, as midpoints of early and late arrival.
 
-============================================  ====================  =================
+============================================  ====================  ======================
 Figure                                        Target                Measured
-============================================  ====================  =================
-Core outline                                  116 um x 174 um       not yet measured
-                                              (estimate)
-Placed standard cells                         80,000 (estimate)     not yet measured
-Utilization                                   63 %                  not yet measured
-``clk`` insertion delay, slow corner          300 ps to 380 ps      not yet measured
-``clk`` insertion delay, fast corner          reported              not yet measured
-``clk`` skew, slow and fast corners           60 ps at most         not yet measured
-``reg_clk`` insertion delay, slow corner      300 ps to 380 ps      not yet measured
-``reg_clk`` insertion delay, fast corner      reported              not yet measured
-``reg_clk`` skew, slow and fast corners       60 ps at most         not yet measured
-Port registers from the mean arrival          30 ps at most         not yet measured
-Setup slack, mode func, slow corner           0 ps or more          not yet measured
-Hold slack, fast corner                       0 ps or more          not yet measured
-Static IR drop                                2 % per rail          not yet measured
-Decimal128 divide latency                     90 cycles at most     not yet measured
-Square-root latency, decimal128               reported              not yet measured
+============================================  ====================  ======================
+Die outline                                   1.5 x as tall as      102.06 um x 153.09 um
+                                              wide
+Synthesized standard cells                    80,000 (estimate)     65,079
+Utilization entering placement                63 %                  63.10 %
+``clk`` insertion delay, slow corner          300 ps to 380 ps      338.8 ps to 370.2 ps
+``clk`` insertion delay, fast corner          reported              177.1 ps to 197.7 ps
+``clk`` skew, slow and fast corners           60 ps at most         31.3 ps and 20.6 ps
+``reg_clk`` insertion delay, slow corner      300 ps to 380 ps      312.7 ps to 314.2 ps
+``reg_clk`` insertion delay, fast corner      reported              169.6 ps to 173.3 ps
+``reg_clk`` skew, slow and fast corners       60 ps at most         1.5 ps and 3.7 ps
+Port registers from the mean arrival          30 ps at most         10.0 ps (``clk``, slow)
+Setup slack, mode func, slow corner           0 ps or more          +26.1 ps
+Hold slack, fast corner                       0 ps or more          +11.0 ps
+Static IR drop                                2 % per rail          see the README
+Decimal128 divide latency                     90 cycles at most     70 cycles
+Square-root latency, decimal128               reported              99 cycles
 Liberty arcs against routed flat timing       10 ps at most         not yet measured
-Matched pin pairs                             one track at most     not yet measured
-============================================  ====================  =================
+Matched pin pairs                             one track at most     128 of 128 on one track
+============================================  ====================  ======================
 
 Figures that depend on SRAM timing or power rest on the typical-only SRAM
 model and are estimates.

@@ -26,11 +26,28 @@ options.lefdef_config = config
 
 view = pya.LayoutView()
 view.set_config("background-color", "#000000")
+view.set_config("default-text-size", "0")
+view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.load_layout(layout_file, options, True)
 view.load_layer_props(platform + "/KLayout/asap7.lyp")
 view.max_hier()
 view.zoom_fit()
+
+# Routing layers M2 to M7 and the macro outlines only
+colours = {"20/0": 0x3060ff, "30/0": 0x30c060, "40/0": 0xe04040,
+           "50/0": 0xe0c030, "60/0": 0x40c0e0, "70/0": 0xc050c0, "235/0": 0xffffff}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    source = properties.source.split("@")[0]
+    properties.visible = source in colours
+    if source in colours:
+        properties.fill_color = colours[source]
+        properties.frame_color = colours[source]
+        properties.dither_pattern = 1 if source == "235/0" else 0
+    view.set_layer_properties(layer, properties)
+    layer.next()
 
 # Picture at the die's aspect ratio
 box = view.active_cellview().cell.dbbox()
