@@ -24,11 +24,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
-# M6 and M8 are both horizontal, so sparse M7 straps carry the current
-# between them. Each one takes signal tracks, hence the wide pitch.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 21.6 -offset 5.4
+# M6 and M8 are both horizontal, so M7 straps carry the current between
+# them. At a 21.6 um pitch the SRAM row, which draws over half the power,
+# dropped 5.5 % on VSS: no VSS strap on M8 crossed the row, and its M6 straps
+# reached M7 only every 21.6 um. At 10.8 um each supply gets an M8 strap over
+# the row, and the M7 straps take about 10 % of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
