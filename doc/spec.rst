@@ -389,24 +389,27 @@ Power grid
 ============
 
 The power grid is built from the layers below. Signals are routed on M1 to M7,
-and M8 and M9 carry power only.
+and M8 and M9 carry power only. Each pitch holds one VDD and one VSS strap.
 
-=====  ==========  ====================================================
-Layer  Direction   Use
-=====  ==========  ====================================================
-M1     horizontal  standard-cell rails along the rows
-M2     horizontal  standard-cell rails along the rows
-M5     vertical    straps over the logic and the SRAMs
-M6     horizontal  straps over the logic and the SRAMs
-M7     vertical    sparse straps joining M6 to M8
-M8     horizontal  straps across the whole die
-M9     vertical    straps across the whole die, the supply pins
-=====  ==========  ====================================================
+=====  ==========  ==========  ==========  ==============================================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  ==============================================
+M1     horizontal  0.018       row         standard-cell rails along the rows
+M2     horizontal  0.018       row         standard-cell rails along the rows
+M5     vertical    0.120       5.4         straps over the logic, 1.2 over each SRAM
+M6     horizontal  0.288       5.4         straps over the logic and the SRAMs
+M7     vertical    0.544       10.8        straps joining M6 to M8
+M8     horizontal  1.600       10.8        straps across the whole die
+M9     vertical    1.600       10.8        straps across the whole die, the supply pins
+=====  ==========  ==========  ==========  ==============================================
 
-M6 and M8 are both horizontal and do not cross. The sparse M7 straps join
-them. The M7 tracks that these straps take are lost to signal routing. The
-static drop limit is 2 % per rail at the power of the sustained workload, with
-each SRAM taken as 1.5 mW.
+M6 and M8 are both horizontal and do not cross, so the M7 straps join them.
+They take about 10 % of the M7 tracks. The static drop limit is 2 % per rail at
+the power of the sustained workload, with each SRAM taken as 1.5 mW. The
+twelve SRAMs then draw about 19.6 mW of the macro's 32.5 mW, all of it along
+the north edge, which sets the pitch of M7 to M9. At a pitch of 21.6 um the
+drop was 5.48 % on VSS, because no VSS strap on M8 crossed the SRAM row. At
+10.8 um each rail has an M8 strap over the row, and the drop is 1.27 %.
 
 =================
 Clock structure

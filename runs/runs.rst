@@ -32,9 +32,14 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
                                                                       gated (equivalence)
 7     final        +20.5    0      +11.0    0         0      10,243   same-source moves, scan
                                                                       buffers kept, ECO
+8     final        +20.5    0      +11.0    0         0      10,243   scan tie net renamed; whole
+                                                                      sign-off runs 2 and 3
+9     final        +18.1    0      +11.5    0         0      n/a      M7 to M9 straps at 10.8 um;
+                                                                      IR drop 1.27 %
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
-Runs 2 and 3 stopped after the tree, without repair. Run 4 gave its setup
+Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are
+recorded in ``signoff_first.rst``. Run 4 gave its setup
 slack after global route, since it went no further.
 
 2 Sign-off timing

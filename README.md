@@ -8,54 +8,94 @@ Newton-Raphson reciprocal (or inverse square root) from a piecewise-linear
 seed in twelve 64x21 SRAMs runs on a shared BCD multiplier array that retires
 16 multiplier digits a pass. One operation is in flight at a time.
 
+<img src="doc/figures/layout.png" width="240" alt="dfdiv final layout, M2 to M7">
+
+The picture shows M2 to M7 of the final layout. The twelve SRAMs stand in
+mirrored pairs along the north edge, the issue pins lie on the west edge and
+the result pins on the east edge.
+
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. Each figure names the run that produced it; all figures are from
-commit `0da0da9` unless noted.
+figures. The sign-off figures come from whole run 3 of
+`runs/signoff_first.rst`, on the layout that commit `47f3715` builds, except
+where a row names the 10.8 um grid of commit `249ad3b`, which partial runs
+judged (grid, routing, power, IR drop, slack, DRC, LVS, placement, macros,
+electrical, equivalence).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 851 ps at SS, 0.63 V, 100 C | placed WNS -9.6 ps, TNS -13.4 ps (func, ideal clocks) | `make place` |
+| Setup, mode func | 851 ps at SS, 0.63 V, 100 C | +26.1 ps worst slack (SS); +24.9 ps on the 10.8 um grid | sign-off slack |
+| Hold, every mode | 0 ps or more at SS, TT, FF | +11.0 ps worst slack (FF); +11.4 ps on the 10.8 um grid | sign-off slack |
 | Decimal128 divide latency | at most 90 cycles | 70 cycles | bench, workload run |
-| Synthesized cells | about 80,000 planned, under 100,000 | 65,079 (7,070 registers, 12 SRAMs) | `make synth` |
+| Decimal128 square-root latency | reported | 99 cycles | bench, random run |
+| Synthesized cells | about 80,000 planned, under 100,000 | 64,918 (12 SRAMs) | sign-off size |
 | Array width | 4 to 16 digits per pass | 16 (nearest 80,000 cells) | `runs/synth_widths.rst` |
 | Outline | height 1.5 x width, 63% utilization | 102.06 x 153.09 um, 63.10% | `make check-floorplan` |
 | Operand-A / result pin alignment | same track for every bit | 128 of 128 | `make check-floorplan` |
-| SLVT share | at most 32% of cells | 29.7% synthesized, 26.3% placed | `make check-cells` |
-| Clock insertion delay | 300 to 380 ps at every flop and SRAM | not yet measured | |
-| Clock skew | within 60 ps at SS and FF | not yet measured | |
-| Static IR drop | 2% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | not yet run whole | |
+| Clock insertion delay | 300 to 380 ps at SS | clk 338.8 to 370.2 ps, reg_clk 312.7 to 314.2 ps | `make check-clocks` |
+| Clock skew | within 60 ps at SS and FF | clk 31.3 / 20.6 ps, reg_clk 1.5 / 3.7 ps | `make check-clocks` |
+| Port registers | within 30 ps of the mean | 10.0 ps worst | `make check-clocks` |
+| SLVT share | at most 32% of cells | 29.7% synthesized, 24.9% final | `make check-cells` |
+| Static IR drop | 2% per rail, SRAMs at 1.5 mW | 5.48% (VSS) in run 3; 1.27% on the 10.8 um grid | sign-off ir |
+| Power | reported | 32.5 mW, 19.6 mW of it in the SRAMs (estimate: typical-only SRAM view) | sign-off power |
+| Sign-off | SIGNOFF PASS | not signed off: run 3 failed IR drop only (and the first record); the grid that mends it has not had a whole run | whole run |
 
 ## Status
 
-Closed: the specification, interface and algorithm documents, the reference
-model (cross-checked against the standard library), the RTL of every unit at
-full size, the testbench (8 runs passing on the RTL), coverage and mutants as
-judged by the sign-off command, the constraints of both modes, synthesis,
-floorplan and placement with scan chains.
+The RTL is frozen at commit `0da0da9` (no RTL file has changed since). At
+63% utilization of the frozen netlist the die is 102.06 um x 153.09 um
+(15,624 um2), with a core of 99.90 um x 150.93 um.
 
-Open: clock trees, routing, GDS and the whole sign-off run. The design is not
-signed off. Open items stand in `signoff/pending`.
+Closed: the specification, interface and algorithm documents and the review
+table; the reference model, cross-checked against the standard library; the
+RTL of every unit at 16 digits per pass; the testbench (9 runs, passing on
+the RTL and on the synthesized and final netlists); coverage (99.6% of lines,
+99.3% of branches) and mutants (29 of 30, 18 of 20); constraints for both
+modes; synthesis, floorplan, scan (12 chains, shift simulation passing), clock
+trees, routing, GDS; the clock, floorplan, cell-share, scan-shift and
+four-state reset checks; equivalence of the routed netlist with the RTL.
+Whole sign-off run 3 passed every check except IR drop and the record file.
+
+Open, and not signed off:
+
+- A whole sign-off run of the layout with the 10.8 um grid (commit `249ad3b`
+  on), which partial runs show meeting IR drop (1.27%); its record in
+  `runs/signoff.csv` follows that run.
+- Hand-off views: LEF abstract, Liberty at SS, TT and FF, and the check of
+  model arcs against routed flat timing (10 ps) are not built yet.
+- Three mutants survive that change no port (listed with reasons in
+  `runs/verification.rst`). Scan capture mode is not simulated, and the
+  register port in test mode failed with a 2 ns `reg_clk` (it passes from 3 ns
+  up and at the specified 10 ns); the cause is not traced.
+- DRC ran on 36 of the die's 176 windows, and ASAP7 has no LVS deck (the GDS
+  was traced to the cells' pins). Figures that rest on the typical-only SRAM
+  view (paths through the SRAMs, power, IR drop) are estimates.
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff`, the ASAP7 kit of
 the OpenROAD flow scripts (`$FLOW_HOME`, default `/opt/orfs/flow`), Verilator,
 KLayout and Python 3 with pytest. The synthesis, layout, simulation and
-equivalence tools and their settings are described in [tools/README.rst](tools/README.rst).
+equivalence tools and their settings are described in
+[tools/README.rst](tools/README.rst).
 
 The test command, which continuous integration runs, is:
 
     bash scripts/ci.sh
 
 It runs the model and unit tests, the sign-off command's function checks
-(lock, design, bench, coverage, mutants), the flow to placement, the floorplan
-and cell checks, and the sign-off command's early run on the placed layout.
+(lock, design, bench, coverage, mutants), the flow to the final layout, the
+floorplan, cell and clock checks, the sign-off command's early run on the
+placed layout and its constraint, layout and slack checks on the final one,
+and the equivalence of the routed netlist with the RTL.
 
-Layout stages: `make synth`, `make floorplan`, `make place`. Outputs go to
-`build/`, which is a local folder outside the repository.
+Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
+and `final`; each reruns only when the content of its inputs changes.
+`make signoff` rebuilds everything and runs the whole sign-off and the
+project's own checks. `make scan-sim` and `make xcheck` run the scan shift and
+four-state reset simulations of a netlist. Outputs go to `build/`, a local
+folder outside the repository.
 
 ## Documents
 
