@@ -21,9 +21,9 @@ Run    Layout                                 Outcome
        layout runs)                           equivalence and crossings failed
 2      scan stitch mended, crossings listed   26 passed; power and IR drop could not run,
                                               and the record file was missing
-3      same layout, power workload at the     power 32.6 mW; IR drop 2.62 % on VDD and
-       signed-off ``reg_clk`` period,         5.48 % on VSS (limit 2 %); see section 4
-       ``--record``
+3      same layout, power workload at the     27 passed, IR drop failed: 2.62 % on VDD and
+       signed-off ``reg_clk`` period,         5.48 % on VSS (limit 2 %); figures written
+       ``--record``                           to ``signoff.csv``; see section 4
 =====  =====================================  ===========================================
 
 2 Run 1
@@ -124,6 +124,11 @@ Setup slack, func, SS                       +26.1 ps        +24.9 ps
 Hold slack, worst corner                    +11.0 ps        +11.4 ps
 Wire length                                 408,526 um      407,265 um
 ==========================================  ==============  ==============
+
+The ir check of the first partial run reports FAIL only because the two
+pending rows written for run 3 no longer had a miss under them. Both drop
+items passed, and the rows were removed. The verdict lines of run 3 and of
+both partial runs are kept in ``signoff_run3.txt`` and ``signoff_grid.txt``.
 
 No whole run has judged the rebuilt layout yet. Its clocks, constraint audit,
 gate simulation and RTL checks were not rerun, and those of run 3 stand for

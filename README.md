@@ -39,7 +39,7 @@ electrical, equivalence).
 | SLVT share | at most 32% of cells | 29.7% synthesized, 24.9% final | `make check-cells` |
 | Static IR drop | 2% per rail, SRAMs at 1.5 mW | 5.48% (VSS) in run 3; 1.27% on the 10.8 um grid | sign-off ir |
 | Power | reported | 32.5 mW, 19.6 mW of it in the SRAMs (estimate: typical-only SRAM view) | sign-off power |
-| Sign-off | SIGNOFF PASS | not signed off: run 3 failed IR drop only (and the first record); the grid that mends it has not had a whole run | whole run |
+| Sign-off | SIGNOFF PASS | not signed off: run 3 passed 27 checks and failed IR drop only; the grid that mends it has not had a whole run | whole run |
 
 ## Status
 
@@ -55,13 +55,13 @@ the RTL and on the synthesized and final netlists); coverage (99.6% of lines,
 modes; synthesis, floorplan, scan (12 chains, shift simulation passing), clock
 trees, routing, GDS; the clock, floorplan, cell-share, scan-shift and
 four-state reset checks; equivalence of the routed netlist with the RTL.
-Whole sign-off run 3 passed every check except IR drop and the record file.
+Whole sign-off run 3 passed every check except IR drop, and wrote the
+first figures to `runs/signoff.csv`.
 
 Open, and not signed off:
 
 - A whole sign-off run of the layout with the 10.8 um grid (commit `249ad3b`
-  on), which partial runs show meeting IR drop (1.27%); its record in
-  `runs/signoff.csv` follows that run.
+  on), which partial runs show meeting IR drop (1.27%).
 - Hand-off views: LEF abstract, Liberty at SS, TT and FF, and the check of
   model arcs against routed flat timing (10 ps) are not built yet.
 - Three mutants survive that change no port (listed with reasons in
