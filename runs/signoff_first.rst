@@ -122,6 +122,9 @@ Static drop, worst rail                     5.48 %          1.27 %
 Power                                       32.6 mW         32.5 mW
 Setup slack, func, SS                       +26.1 ps        +24.9 ps
 Hold slack, worst corner                    +11.0 ps        +11.4 ps
+Slew over the Liberty limit at SS           0 pins          15 pins, 328.9 ps
+``clk`` insertion at SS (own check)         338.8-370.2 ps  327.6-353.9 ps
+``clk`` skew at SS and FF (own check)       31.3, 20.6 ps   26.3, 18.7 ps
 Wire length                                 408,526 um      407,265 um
 ==========================================  ==============  ==============
 
@@ -129,6 +132,15 @@ The ir check of the first partial run reports FAIL only because the two
 pending rows written for run 3 no longer had a miss under them. Both drop
 items passed, and the rows were removed. The verdict lines of run 3 and of
 both partial runs are kept in ``signoff_run3.txt`` and ``signoff_grid.txt``.
+
+The second partial run found a slew miss that the old grid did not have::
+
+  fail slew/func/SS: 15 pins over; worst rebuffer768/A 0.3289 ns (at most 0.32), rebuffer766/A 0.3289 ns (at most 0.32)
+
+The denser M7 straps moved routes that the flow had repaired on estimated
+wires, and the ECO stage repairs only setup and hold. The two items stand in
+``signoff/pending``, and a slew round in the ECO stage comes next. The
+drc item of that run had not finished when this record was written.
 
 No whole run has judged the rebuilt layout yet. Its clocks, constraint audit,
 gate simulation and RTL checks were not rerun, and those of run 3 stand for

@@ -33,9 +33,9 @@ electrical, equivalence).
 | Array width | 4 to 16 digits per pass | 16 (nearest 80,000 cells) | `runs/synth_widths.rst` |
 | Outline | height 1.5 x width, 63% utilization | 102.06 x 153.09 um, 63.10% | `make check-floorplan` |
 | Operand-A / result pin alignment | same track for every bit | 128 of 128 | `make check-floorplan` |
-| Clock insertion delay | 300 to 380 ps at SS | clk 338.8 to 370.2 ps, reg_clk 312.7 to 314.2 ps | `make check-clocks` |
-| Clock skew | within 60 ps at SS and FF | clk 31.3 / 20.6 ps, reg_clk 1.5 / 3.7 ps | `make check-clocks` |
-| Port registers | within 30 ps of the mean | 10.0 ps worst | `make check-clocks` |
+| Clock insertion delay | 300 to 380 ps at SS | clk 338.8 to 370.2 ps, reg_clk 312.7 to 314.2 ps; on the 10.8 um grid clk 327.6 to 353.9 ps, reg_clk 338.4 to 339.4 ps | `make check-clocks` |
+| Clock skew | within 60 ps at SS and FF | clk 31.3 / 20.6 ps, reg_clk 1.5 / 3.7 ps; on the 10.8 um grid clk 26.3 / 18.7 ps | `make check-clocks` |
+| Port registers | within 30 ps of the mean | 10.0 ps worst; 10.6 ps on the 10.8 um grid | `make check-clocks` |
 | SLVT share | at most 32% of cells | 29.7% synthesized, 24.9% final | `make check-cells` |
 | Static IR drop | 2% per rail, SRAMs at 1.5 mW | 5.48% (VSS) in run 3; 1.27% on the 10.8 um grid | sign-off ir |
 | Power | reported | 32.5 mW, 19.6 mW of it in the SRAMs (estimate: typical-only SRAM view) | sign-off power |
@@ -58,10 +58,14 @@ four-state reset checks; equivalence of the routed netlist with the RTL.
 Whole sign-off run 3 passed every check except IR drop, and wrote the
 first figures to `runs/signoff.csv`.
 
-Open, and not signed off:
+Open, and not signed off (open items stand in `signoff/pending`):
 
 - A whole sign-off run of the layout with the 10.8 um grid (commit `249ad3b`
-  on), which partial runs show meeting IR drop (1.27%).
+  on), which partial runs show meeting IR drop (1.27%). On that layout 15
+  pins exceed the 320 ps slew limit at SS (worst 328.9 ps), because the
+  denser M7 straps moved routes that the flow had repaired on estimated
+  wires; the rows stand in `signoff/pending`, and a slew round in the ECO
+  stage is the next step. The previous grid passed that check.
 - Hand-off views: LEF abstract, Liberty at SS, TT and FF, and the check of
   model arcs against routed flat timing (10 ps) are not built yet.
 - Three mutants survive that change no port (listed with reasons in
