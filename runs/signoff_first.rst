@@ -139,8 +139,8 @@ The second partial run found a slew miss that the old grid did not have::
 
 The denser M7 straps moved routes that the flow had repaired on estimated
 wires, and the ECO stage repairs only setup and hold. The two items stand in
-``signoff/pending``, and a slew round in the ECO stage comes next. The
-drc item of that run had not finished when this record was written.
+``signoff/pending``, and a slew round in the ECO stage comes next. Its DRC,
+LVS, placement, macros and equivalence checks passed.
 
 No whole run has judged the rebuilt layout yet. Its clocks, constraint audit,
 gate simulation and RTL checks were not rerun, and those of run 3 stand for
