@@ -115,10 +115,9 @@ reason for none, and the test or run that covers it.
      - medium
      - A synthesized netlist of 200,000 cells passes the size check, because
        the limit of 160,000 cells admits 1.5 times that.
-     - None. The limit is a ceiling at twice the estimate, because synthesis
-       settings alone move the count by half. The project holds its ceiling
-       of about 100,000 synthesized cells, which is what one sign-off level
-       can take.
+     - The limit now stands at 130,000 cells, twice the 65,000 measured at
+       16 digits per pass, and the die area is held to the outline of the
+       frozen netlist (15,625 um2) by a goal of its own.
      - The synthesized cell count in each run record and in the target
        table of the README.
    * - DR-9

@@ -26,8 +26,8 @@ the result bus on the east edge. The macro is delivered as GDS, a LEF
 abstract, Liberty models at the SS, TT and FF corners and a netlist. The
 Liberty arcs match routed flat timing within 10 ps.
 
-The planned outline is about 116 um wide and 174 um tall (estimate). The final
-size is given by the LEF abstract and in section 7. Signals inside the macro
+The outline is 102.06 um wide and 153.09 um tall (15,624 um2), set at 63 %
+utilization of the frozen netlist. The LEF abstract gives the same size. Signals inside the macro
 use M1 to M7, and M8 and M9 carry its power grid, with the supply pins on M9.
 
 =========
@@ -149,7 +149,7 @@ Figure                                        Target                Measured
 ============================================  ====================  ======================
 Die outline                                   1.5 x as tall as      102.06 um x 153.09 um
                                               wide
-Synthesized standard cells                    80,000 (estimate)     65,079
+Synthesized standard cells                    130,000 at most       65,079
 Utilization entering placement                63 %                  63.10 %
 ``clk`` insertion delay, slow corner          300 ps to 380 ps      338.8 ps to 370.2 ps
 ``clk`` insertion delay, fast corner          reported              177.1 ps to 197.7 ps

@@ -36,8 +36,10 @@ microprogram and the cycle budget of each operation are given in Algorithm.
 The macro is hardened as one level, and its top module and its sign-off name
 are both ``dfdiv``. A partition around the multiplier array was rejected
 because the accumulator loop and the digit-select fan-out would then cross a
-partition boundary. The synthesized netlist is held under about 100,000 cells,
-which is what one sign-off level can take on ASAP7.
+partition boundary. The synthesized netlist must stay under 130,000 cells,
+twice the 65,000 that the first synthesis gave at 16 digits per pass. The die
+area must not exceed 15,625 um2, the outline of the frozen netlist at 63 %
+starting utilization.
 
 The array width is set by the parameter ``DIGITS_PER_PASS`` of ``dfdiv``, the
 number of multiplier digits retired in one pass. It was planned at 12 and may

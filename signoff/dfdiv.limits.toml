@@ -1,7 +1,7 @@
 # dfdiv: decimal floating-point divide and square-root macro, ASAP7
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 130000
 
 [limits]
 ir_drop_pct = 2.0
@@ -83,3 +83,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_max_div128_cycles"
 max = 90
+
+# Outline at RTL freeze: 63% starting utilization, height 1.5 times width
+# (102.06 um x 153.09 um)
+[[goal]]
+figure = "die_area_um2"
+max = 15625

@@ -29,9 +29,9 @@ electrical, equivalence).
 | Hold, every mode | 0 ps or more at SS, TT, FF | +11.0 ps worst slack (FF); +11.4 ps on the 10.8 um grid | sign-off slack |
 | Decimal128 divide latency | at most 90 cycles | 70 cycles | bench, workload run |
 | Decimal128 square-root latency | reported | 99 cycles | bench, random run |
-| Synthesized cells | about 80,000 planned, under 100,000 | 64,918 (12 SRAMs) | sign-off size |
+| Synthesized cells | at most 130,000 | 64,918 (12 SRAMs) | sign-off size |
 | Array width | 4 to 16 digits per pass | 16 (nearest 80,000 cells) | `runs/synth_widths.rst` |
-| Outline | height 1.5 x width, 63% utilization | 102.06 x 153.09 um, 63.10% | `make check-floorplan` |
+| Outline | height 1.5 x width, 63% utilization, at most 15,625 um2 | 102.06 x 153.09 um (15,624 um2), 63.10% | `make check-floorplan` |
 | Operand-A / result pin alignment | same track for every bit | 128 of 128 | `make check-floorplan` |
 | Clock insertion delay | 300 to 380 ps at SS | clk 338.8 to 370.2 ps, reg_clk 312.7 to 314.2 ps; on the 10.8 um grid clk 327.6 to 353.9 ps, reg_clk 338.4 to 339.4 ps | `make check-clocks` |
 | Clock skew | within 60 ps at SS and FF | clk 31.3 / 20.6 ps, reg_clk 1.5 / 3.7 ps; on the 10.8 um grid clk 26.3 / 18.7 ps | `make check-clocks` |
