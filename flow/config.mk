@@ -65,6 +65,12 @@ export PLACE_DENSITY         = 0.70
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Design-rule repair before routing (after placement and after global
+# route) works on estimated wires, so it aims 10 % inside the slew and
+# capacitance limits to leave room for routed detours around the straps.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------

@@ -16,6 +16,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # ----------------------------------------------------------------------------
 
 export ECO_HOLD_MARGIN   = 5
+export ECO_DRV_MARGIN    = 10
 
 # ----------------------------------------------------------------------------
 # Final report
