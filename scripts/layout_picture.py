@@ -1,55 +1,298 @@
 # ============================================================================
 # layout_picture.py
-# Layout picture of a DEF or GDS for the README
+# Layout picture of a DEF with cells coloured by unit
 # ============================================================================
 #
-# Run as: klayout -zz -r scripts/layout_picture.py -rd layout=FILE -rd png=OUT [-rd width=400]
+# Run as: klayout -zz -r scripts/layout_picture.py -rd layout=FILE -rd png=OUT [-rd width=360]
 
 import os
+import re
+import sys
+from collections import Counter, defaultdict
 
 import pya
 
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
-layout_file = layout
-picture = png
-pixels = int(globals().get("width", "400"))
-
-# LEF and DEF reading
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + \
-    [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")] + \
+lef_files = [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")] + \
     [platform + "/lef/fakeram7_64x21.lef"]
-config.produce_cell_outlines = True
-options.lefdef_config = config
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# Key, label, colour, instance prefixes
+UNITS = [
+    ("unpack",     "unpack",        0x4e79a7, ("u_unpack",)),
+    ("seed",       "seed",          0xf28e2b, ("u_seed",)),
+    ("multiplier", "multiplier",    0x59a14f, ("u_mul",)),
+    ("round",      "rounding",      0xe15759, ("u_round",)),
+    ("pack",       "pack",          0xb07aa1, ("u_pack",)),
+    ("sequencer",  "sequencer",     0xedc948, ("u_sequencer",)),
+    ("regport",    "register port", 0x76b7b2, ("u_regport", "u_regbank", "u_reg_reset", "u_sync_request",
+                                                "u_sync_acknowledge")),
+    ("top",        "issue, result", 0xff9da7, ("u_core_reset", "u_issue_gate", "u_result_gate")),
+]
+NEUTRAL = ("flow", "flow cells", 0x505050)
+SRAM = ("sram", "SRAM", 0xd0d0d0)
+PIN = ("pin", "pins", 0xffffff)
+
+UNIT_OF_PREFIX = {prefix: unit[0] for unit in UNITS for prefix in unit[3]}
+UNIT_ORDER = {unit[0]: index for index, unit in enumerate(UNITS)}
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV|TIE)")
+SYNTHESIS_NAME = re.compile(r"^_\d+_$")
+
+# Nets wider than this are control fan-outs and would join unrelated units.
+FANOUT_LIMIT = 32
+
+
+def fail(message):
+    sys.stderr.write("layout_picture: %s\n" % message)
+    raise SystemExit(1)
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+layout_file = globals().get("layout")
+picture = globals().get("png")
+if not layout_file or not picture:
+    fail("give -rd layout=FILE -rd png=OUT")
+if not re.match(r"^\d+$", globals().get("width", "360")):
+    fail("width must be a number of pixels")
+pixels = int(globals().get("width", "360"))
+if pixels < 240:
+    fail("width must be 240 pixels or more, for the legend")
+
+for path in [layout_file] + lef_files:
+    if not os.path.isfile(path):
+        fail("cannot read %s" % path)
+
+sizes = {}
+for path in lef_files:
+    macro = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+
+with open(layout_file) as text:
+    content = text.read()
+
+
+def section(name):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), content, re.M | re.S)
+    if not match:
+        fail("no %s section in %s" % (name, layout_file))
+    return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+match = re.search(r"UNITS DISTANCE MICRONS (\d+)", content)
+if not match:
+    fail("no UNITS in %s" % layout_file)
+database_units = float(match.group(1))
+match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", content)
+if not match:
+    fail("no DIEAREA in %s" % layout_file)
+die = [int(value) / database_units for value in match.groups()]
+
+# Components
+placement = re.compile(r"^- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", re.S)
+components = {}
+for statement in section("COMPONENTS"):
+    match = placement.match(statement)
+    if not match:
+        fail("unplaced or unparsed component: %s" % statement[:120])
+    name, master, x, y, orient = match.groups()
+    if master not in sizes:
+        fail("no LEF for %s (%s)" % (master, name))
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    left, bottom = int(x) / database_units, int(y) / database_units
+    components[unescape(name)] = (master, (left, bottom, left + width, bottom + height))
+
+# Signal pins
+pin_shape = re.compile(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?"
+                       r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", re.S)
+pins = []
+for statement in section("PINS"):
+    if re.search(r"\+ USE (POWER|GROUND)", statement):
+        continue
+    match = pin_shape.search(statement)
+    if not match:
+        fail("unplaced or unparsed pin: %s" % statement[:120])
+    x1, y1, x2, y2, x, y = (int(value) / database_units for value in match.groups())
+    pins.append(((x + (x1 + x2) / 2), (y + (y1 + y2) / 2)))
+
+# Nets, without clocks, supplies and wide fan-outs
+member = re.compile(r"\( (\S+) (\S+) \)")
+net_members = []
+for statement in section("NETS"):
+    if not statement.startswith("- "):
+        fail("unparsed net: %s" % statement[:120])
+    head, _, tail = statement.partition(" + ")
+    if re.search(r"\bUSE (CLOCK|POWER|GROUND)\b", tail):
+        continue
+    cells = [unescape(name) for name, _ in member.findall(head) if name != "PIN"]
+    if 1 < len(cells) <= FANOUT_LIMIT:
+        net_members.append(cells)
+del content
+
+# ----------------------------------------------------------------------------
+# Unit of each cell
+# ----------------------------------------------------------------------------
+
+# Synthesis flattens the hierarchy and names most gates _NNN_, so only
+# registers, clock gates and SRAMs keep their unit in the name. The other
+# gates, and those that timing repair remapped, take the unit that most of
+# their nearest named neighbours have. Buffers and inverters added by the
+# layout flow stay neutral.
+unit_of = {}
+flow_cells = set()
+physical = set()
+srams = set()
+for name, (master, _) in components.items():
+    if PHYSICAL_ONLY.match(master):
+        physical.add(name)
+        continue
+    if master.startswith("fakeram"):
+        srams.add(name)
+    prefix = name.split(".")[0]
+    if prefix in UNIT_OF_PREFIX:
+        unit_of[name] = UNIT_OF_PREFIX[prefix]
+    elif "$_" in name:
+        unit_of[name] = "top"
+    elif not SYNTHESIS_NAME.match(name) and REPEATER.match(master):
+        flow_cells.add(name)
+
+nets_of = defaultdict(list)
+for index, cells in enumerate(net_members):
+    for name in cells:
+        if name not in components:
+            fail("net member %s is no component" % name)
+        nets_of[name].append(index)
+
+frontier = set(unit_of)
+label = dict(unit_of)
+while frontier:
+    votes = defaultdict(Counter)
+    for name in frontier:
+        for index in nets_of[name]:
+            for other in net_members[index]:
+                if other not in label:
+                    votes[other][label[name]] += 1
+    frontier = set()
+    for name, counter in votes.items():
+        label[name] = max(counter.items(), key=lambda item: (item[1], -UNIT_ORDER[item[0]]))[0]
+        frontier.add(name)
+
+logic = [name for name in components if name not in physical and name not in srams]
+named = sum(1 for name in logic if name in unit_of)
+assigned = Counter()
+for name in logic:
+    if name not in flow_cells and name in label:
+        assigned[label[name]] += 1
+unreached = [name for name in logic if name not in flow_cells and name not in label]
+if not logic or not sum(assigned.values()):
+    fail("no cells to colour in %s" % layout_file)
+
+# ----------------------------------------------------------------------------
+# Drawing
+# ----------------------------------------------------------------------------
+
+drawing = pya.Layout()
+drawing.dbu = 0.001
+top = drawing.create_cell("picture")
+styles = [(unit[0], unit[1], unit[2]) for unit in UNITS] + [NEUTRAL, SRAM, PIN]
+painted = [NEUTRAL] + styles[:len(UNITS)] + [SRAM, PIN]
+layers = {key: drawing.layer(index + 1, 0) for index, (key, _, _) in enumerate(painted)}
+outline_layer = drawing.layer(100, 0)
+text_layer = drawing.layer(101, 0)
+
+for name, (master, box) in components.items():
+    if name in srams:
+        key = "sram"
+    elif name in physical or name in flow_cells or name not in label:
+        key = "flow"
+    else:
+        key = label[name]
+    top.shapes(layers[key]).insert(pya.DBox(*box))
+
+# Pins are a few nm wide, so each is drawn as a marker of three pixels.
+die_width, die_height = die[2] - die[0], die[3] - die[1]
+die_pixels = pixels - 136
+scale = die_width / die_pixels
+for x, y in pins:
+    top.shapes(layers["pin"]).insert(pya.DBox(x - 1.5 * scale, y - 1.5 * scale, x + 1.5 * scale, y + 1.5 * scale))
+top.shapes(outline_layer).insert(pya.DBox(*die))
+
+# Legend strip right of the die
+step = 14 * scale
+swatch = 9 * scale
+legend_x = die[2] + 8 * scale
+legend_y = die[3] - 4 * scale
+for index, (key, text, _) in enumerate(styles):
+    y = legend_y - index * step
+    top.shapes(layers[key]).insert(pya.DBox(legend_x, y - swatch, legend_x + swatch, y))
+    label_text = pya.DText(text, pya.DTrans(legend_x + swatch + 3 * scale, y - swatch / 2))
+    label_text.valign = pya.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(label_text)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#000000")
-view.set_config("default-text-size", "0")
-view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
-view.load_layout(layout_file, options, True)
-view.load_layer_props(platform + "/KLayout/asap7.lyp")
-view.max_hier()
-view.zoom_fit()
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#e0e0e0")
+view.set_config("text-font", "0")
+view.set_config("default-text-size", "0")
+view.show_layout(drawing, False)
+view.add_missing_layers()
 
-# Routing layers M2 to M7 and the macro outlines only
-colours = {"20/0": 0x3060ff, "30/0": 0x30c060, "40/0": 0xe04040,
-           "50/0": 0xe0c030, "60/0": 0x40c0e0, "70/0": 0xc050c0, "235/0": 0xffffff}
+# The text layer's frame is the background colour, which hides the origin
+# marks of the legend texts.
+colours = {layers[key]: colour for key, _, colour in styles}
+colours[outline_layer] = 0x909090
+colours[text_layer] = 0x000000
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    source = properties.source.split("@")[0]
-    properties.visible = source in colours
-    if source in colours:
-        properties.fill_color = colours[source]
-        properties.frame_color = colours[source]
-        properties.dither_pattern = 1 if source == "235/0" else 0
+    index = properties.layer_index()
+    colour = colours[index]
+    properties.fill_color = colour
+    properties.frame_color = 0x707070 if index == layers["sram"] else colour
+    properties.dither_pattern = 1 if index in (outline_layer, text_layer) else 0
+    properties.width = 1
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Picture at the die's aspect ratio
-box = view.active_cellview().cell.dbbox()
-height = int(pixels * box.height() / box.width())
+height = int(round(die_height / scale)) + 6
+view.max_hier()
+view.zoom_box(pya.DBox(die[0] - 3 * scale, die[1] - 3 * scale, die[0] + (pixels - 3) * scale, die[3] + 3 * scale))
 view.save_image(picture, pixels, height)
+if not os.path.isfile(picture) or not os.path.getsize(picture):
+    fail("no picture written to %s" % picture)
+
+# ----------------------------------------------------------------------------
+# Caption figures
+# ----------------------------------------------------------------------------
+
+total = len(logic)
+print("%s: %d cells without taps and fill, %d SRAMs, %d pins, %d x %d px" %
+      (picture, total, len(srams), len(pins), pixels, height))
+for key, text, colour, _ in UNITS:
+    print("  %-14s #%06x %6d cells %5.1f %%" % (text, colour, assigned[key], 100.0 * assigned[key] / total))
+print("  %-14s #%06x %6d cells %5.1f %% (buffers and inverters of the layout flow)" %
+      (NEUTRAL[1], NEUTRAL[2], len(flow_cells), 100.0 * len(flow_cells) / total))
+print("  %-14s #%06x %6d cells %5.1f %% (linked to no named cell)" %
+      ("unassigned", NEUTRAL[2], len(unreached), 100.0 * len(unreached) / total))
+print("  unit by name %.1f %%, by netlist neighbours %.1f %%" %
+      (100.0 * named / total, 100.0 * (sum(assigned.values()) - named) / total))
