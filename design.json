@@ -37,7 +37,8 @@
       "+test=registers",
       "+test=parity +reg_period_ns=2",
       "+test=workload +reg_period_ns=2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=test_mode +reg_period_ns=2"
     ],
     "timescale": "1ns/1ps"
   },

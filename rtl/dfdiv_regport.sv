@@ -29,23 +29,34 @@ module dfdiv_regport (
   logic        start;
   logic        finish;
   logic        core_reset_seen;
+  logic        abandoned;
 
   // Handshake sequence
   // A request is raised only once the acknowledge of the previous one has
   // been seen low, and the reg_req cycle after reg_ack counts as a new one.
-  assign start  = !hs_req && reg_req && !ack_reg && !hs_ack;
+  assign start  = !rst && !hs_req && reg_req && !ack_reg && !hs_ack;
   assign finish = hs_req && hs_ack;
 
+  // A reset of this domain alone does not cut a handshake short. The request
+  // stays up until its acknowledge arrives, and that acknowledge is dropped.
+  // Dropping hs_req at once left the acknowledge on its way, and the next
+  // request took it as its own, with the old read data. hs_req is cleared
+  // only while the core domain is in reset too, as at power-up.
   always_ff @(posedge reg_clk) begin
-    if (rst) begin
-      hs_req  <= 1'b0;
-      ack_reg <= 1'b0;
+    if (rst && core_reset_seen) begin
+      hs_req    <= 1'b0;
+      ack_reg   <= 1'b0;
+      abandoned <= 1'b0;
     end else begin
-      ack_reg <= finish;
+      ack_reg <= finish && !rst && !abandoned;
       if (start)
         hs_req <= 1'b1;
       else if (finish)
         hs_req <= 1'b0;
+      if (finish)
+        abandoned <= 1'b0;
+      else if (rst && hs_req)
+        abandoned <= 1'b1;
     end
   end
 

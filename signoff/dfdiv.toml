@@ -84,7 +84,7 @@ reason = "held constant while hs_ack is high and loaded only after the synchroni
 scheme = "other"
 from   = ["rst_n", "u_core_reset.release_stage2"]
 to     = ["u_regport.core_reset_seen"]
-reason = "the core reset sets this reg_clk flag asynchronously, and the flag only holds back reg_ack until the next request, so its release needs no synchronizer"
+reason = "the core reset sets this reg_clk flag asynchronously; the flag holds back reg_ack until the next request and lets a register-domain reset clear a pending handshake only while the core side is in reset too; either value at the edge where it is set gives a legal outcome and the flag is steady from the next reg_clk edge, so its release needs no synchronizer"
 
 [[crossing]]
 scheme = "other"
