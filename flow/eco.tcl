@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 
+# Repairs here pick from the same cells as the flow's own stages.
+set_dont_use $::env(DONT_USE_CELLS)
+
 define_process_corner -ext_model_index 0 X
 
 proc extracted_slack {} {
