@@ -40,6 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 endef
 
 .PHONY: all synth floorplan place cts route eco final signoff check-floorplan check-cells check-clocks \
+        report-paths report-cells \
         check-tools widths clean FORCE
 all: final
 
@@ -218,6 +219,21 @@ check-clocks: $(FINAL_DIR)/dfdiv_final.def
 	  RUN_SCRIPT=$(abspath scripts/clock_check.tcl) CHECK_DEF=$(abspath $<) \
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
 	  CLOCK_WINDOW="$(CLOCK_WINDOW)" CLOCK_SKEW=$(CLOCK_SKEW) PORT_SPREAD=$(PORT_SPREAD)
+
+# Five worst setup paths at SS and hold paths at FF on the final layout, each
+# corner in a session of its own, then what limits each path
+report-paths: $(FINAL_DIR)/dfdiv_final.def
+	for corner in slow fast; do \
+	  $(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=worst_paths_$$corner \
+	    RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) CHECK_DEF=$(abspath $<) \
+	    CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
+	    PATHS_CORNER=$$corner > /dev/null || { tail -3 $(FINAL_DIR)/logs/worst_paths_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/path_classes.py $(FINAL_DIR)/reports/worst_setup_slow.txt $(FINAL_DIR)/reports/worst_hold_fast.txt
+
+# Cells that the layout added to the synthesized netlist, by class
+report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
+	python3 scripts/cell_classes.py $^
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMPS)
