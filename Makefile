@@ -240,3 +240,4 @@ clean:
 
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
+include flow/views.mk

@@ -54,6 +54,14 @@ signoff run signoff/dfdiv.toml --only placement,macros,grid,routing,slack \
 make check-clocks || status=1
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC from the final layout;
+# every Liberty arc against flat timing, and the pins of the LEF.
+make THREADS="$THREADS" CPUS="$CPUS" views check-arcs check-pins || status=1
+
+# ----------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
 # ----------------------------------------------------------------------------
 
