@@ -13,18 +13,20 @@ Mutants, coverage, scan shift and reset checks
 The sign-off command's mutants and coverage checks were run on the RTL with
 the bench of eight runs, then again after the bench gained the tests below.
 Both runs used ``signoff run signoff/dfdiv.toml --only mutants,coverage -j 4``.
-The table below gives the figures before and after.
+The mutants check alone was run once more, in 621 s, after the register-port
+change of section 5 and with the bench of ten runs. The table below gives the
+figures of all three runs.
 
-====================  ===================  ===================
-Figure                Eight runs           Nine runs
-====================  ===================  ===================
-Mutants, all          28 of 30             29 of 30
-Mutants, control      17 of 20             18 of 20
-Lines covered         99.59 % (980/984)    99.6 % (996/1000)
-Branches covered      98.77 % (403/408)    99.27 % (408/411)
-Survivors             8, 25, 105, 107,     24, 105, 111
+====================  ===================  ===================  ===================
+Figure                Eight runs           Nine runs            Ten runs, new port
+====================  ===================  ===================  ===================
+Mutants, all          28 of 30             29 of 30             29 of 30
+Mutants, control      17 of 20             18 of 20             17 of 20
+Lines covered         99.59 % (980/984)    99.6 % (996/1000)    not rerun
+Branches covered      98.77 % (403/408)    99.27 % (408/411)    not rerun
+Survivors             8, 25, 105, 107,     24, 105, 111         24, 105, 108, 111
                       110
-====================  ===================  ===================
+====================  ===================  ===================  ===================
 
 The command renumbers some mutants between draws (25 became 24, 107 became
 108 and 110 became 111). Each new test was applied to a copy of the RTL with
@@ -41,20 +43,112 @@ Mutant      Change                                           Test that catches i
             inverted (appeared in the second draw)           cycles after a core reset ends
 ==========  ===============================================  ==============================================
 
-Three survivors remain. Each was traced through the RTL and the algorithm, and
-none changes a port in any legal operation, so they stay listed as survivors
-and no test is claimed for them.
+Mutant 107 of this table, numbered 108 since the second draw, survives the
+latest one. The stale ID word that caught it came back only through the
+fault that the register-port change of section 5 removed.
 
-- 24, ``u_mul.merged_carry[39]`` stuck at 0. The bit is set only from the
-  addend's low digits in the last pass of a square-root x times R squared
-  step. It moves that product by 4e-63, far below the digits that the
-  sequencer reads, and the remainder test makes the rounded root exact
-  whatever the error term.
-- 105, ``u_sequencer.complement_load`` stuck at 1. The complement register
-  is a function of the numerator register and is reloaded after every
-  numerator load. The mutant only adds reloads of the same value.
-- 111, ``u_unpack.round_below_zero`` loaded in every cycle. Its inputs change
-  only after a transfer, and it is read only in the same operation.
+Four mutants survive the latest draw. No directed vector or bench check was
+added, because no run was found in which any of them changes a port. The
+table below gives what was done for each and the result.
+
+======  ===============================================  ===================  ===============================
+Mutant  Change                                           Work                 Result
+======  ===============================================  ===================  ===============================
+24      bit 2 of the 5211 recoding read at digit 9 of    activation count,    survivor, neither caught nor
+        the accumulator merge stuck at 0                 analysis             proved
+        (``u_mul.merged_carry[39]``)
+105     ``u_sequencer.complement_load`` stuck at 1       k-induction,         survivor, proved at every
+                                                         depth 8              multiplier start only
+108     ``u_regport.rdata_reg`` loads at every           base case of the     survivor, port differs in the
+        ``reg_clk`` edge but the finishing one           proof, to 26 steps   proof's environment
+111     ``u_unpack.round_below_zero`` loaded in every    k-induction,         proved equivalent
+        cycle                                            depth 6
+======  ===============================================  ===================  ===============================
+
+The proofs run with ``python3 tests/mutants/prove.py 111 105``, which the
+project test command also runs, and any mutant can be given by number. Each
+harness is a generated copy of the RTL in which the mutated register stands
+beside the original one as a shadow. The shadow follows the mutant's rule from
+the original design's signals and feeds a second copy of the logic that reads
+the register. Assertions compare the outputs of both copies in every step.
+When they hold in every reachable state, the mutated design passes through
+the same states as the original one, cycle by cycle, so its ports never
+differ. SBY proves them by k-induction with Yices, together with auxiliary
+invariants that tie the difference to the state of the sequencer.
+
+Registers start at zero, as in the sign-off command's own proofs. ``scan_en``
+is held at 0 and ``clk`` toggles in every step. ``reg_clk``, both resets,
+``test_mode`` and all data inputs are free in every step, so ``reg_clk`` runs
+no faster than ``clk``, and a reset pulse can be shorter than a clock period.
+The SRAM macros are cut out, which leaves their read data free as well. The
+multiplier's own assertions are left out. The table below gives the runs.
+
+================  ==========  =====  ================================  ======
+Harness           Mode        Depth  Result                            Time
+================  ==========  =====  ================================  ======
+111               prove       6      PASS                              3 min
+111               cover       30     registers differ at step 16       3 min
+111, control      prove       6      induction fails, not proved       2 min
+105               prove       8      PASS                              2 min
+105               cover       34     registers differ at step 18       3 min
+108               prove       12     port differs at step 11           3 min
+108, func         prove       26     port differs at step 25           5 min
+================  ==========  =====  ================================  ======
+
+The control harness gives the shadow the inverted value, which the round unit
+does read, and must not prove. The cover runs show that the registers of 111
+and 105 do differ in reachable states, so those proofs are not vacuous.
+
+Mutant 111 loads ``round_below_zero`` in every cycle instead of only with
+``s2_valid``. It differs from the original after a core reset that cuts an
+operand out of the unpack pipeline, until the next operand reaches stage 2.
+The register is read only by the round unit, and both copies of that unit
+give the same outputs in every step, so the mutant is equivalent at the ports
+of the top. The sign-off command does not decide it within its own limit, so
+it still counts it as a survivor.
+
+Mutant 105 reloads the complement register in every cycle. The registers
+differ after a core reset that catches the numerator register loading a new
+operand, until the cycle after the next numerator load, and special
+operations in between leave them so. The proof covers every multiplier start
+whose addend takes the complement. The multiplier's operand registers also
+load while a core reset or a flush is asserted. A second reset, or a kill,
+that comes while the registers differ and while the sequencer still holds the
+remainder row of an operation cut short before, loads a different addend
+there, and from there a different accumulator and product while the reset
+lasts. Each operation reloads these registers before it reads them, but that
+was argued and not proved, so the mutant is not proved equivalent.
+
+Mutant 24 clears the carry bit that the accumulator merge forms at digit 9
+from the 5211 recoding. Below digit 22 only the addend and the fed-back sum
+meet there, and only the x times R squared steps of a square root add
+anything that low, in their last pass. Forcing the bit to 0 takes 4 x 10^9
+units of the lowest product digit off the product, which is 4e-63 with the
+integer digit at digit 72. The next step reads digits 72 to 37 only, so the
+result can change only when digits 10 to 36 of the exact product are all
+zero, which is not known to happen for any operand. A probe in a copy of the
+bench counted the bit high at 10 accumulator loads in ``random``, 5 in
+``specials``, 10 in ``workload`` and none in ``parity``, all in last passes,
+and every run passes with the mutant. A proof would have to reason about
+decimal products, which the harnesses above can't do, so the mutant is
+neither caught nor proved equivalent.
+
+Mutant 108 loads ``rdata_reg`` at every ``reg_clk`` edge except the one that
+finishes a handshake. While the acknowledge belongs to the request, the core's
+read data is steady from two edges before, so the mutant gives the same word,
+and no bench run tells them apart. The harness compares ``reg_rdata`` only,
+with no auxiliary invariant. Its base case finds a trace of 11 steps in which
+the two differ, and one of 25 steps with ``test_mode`` held at 0
+(``108-func``). In both, core and register resets come close together while a
+request is pending. The register side drops or restarts its request while the
+core is still answering the old one, so the next request finishes on an
+acknowledge that is not its own, which is the stale acknowledge of section 5
+by another way. The original design returns the right word in these traces
+only because the core has already written the new read data, as at 3 and 10 ns
+in section 5. The traces let ``rst_n`` pulse between two ``clk`` edges and run
+``reg_clk`` close to the speed of ``clk``. Whether a trace of this kind exists
+with the clocks and reset pulses of the specification was not settled, so the
+mutant is not proved equivalent, and the bench has no run that catches it.
 
 2 Review cases in the bench
 ===========================
@@ -98,10 +192,101 @@ None was unknown in 275 core and 23 register samples. A copy in which the
 ``result_valid`` register gets no reset was unknown in 275 of 275 samples
 (XCHECK FAIL). The check runs no operation.
 
-5 Weaknesses found
+5 Register port after a test-mode reset
+=======================================
+
+The ``test_mode`` run passed with ``reg_clk`` periods of 3, 5 and 10 ns and
+failed at 2 ns on the RTL before commit 7871267, in both the simulator and
+Verilator, with one message::
+
+  [207000] %Error: dfdiv_tb.sv:167: Assertion failed in dfdiv_tb.fail: read of
+  PARITY_ERRORS after a test-mode register reset returned dfd10001, expected 00000777
+
+A copy of the bench with a probe on the handshake printed the lines below, one
+for each edge, with the values that the edge samples. Columns were trimmed,
+and ``ack_sync`` gives both stages of the acknowledge synchronizer. The ID
+read starts at 199.377 ns and the core acknowledges it at 202.113 ns, but
+``reg_rst_n`` is low at the edge of 201.377 ns, which cleared ``hs_req``. At
+203.377 ns the second stage still reads low, so the PARITY_ERRORS request
+starts. The next edge finishes it on the acknowledge of the aborted read and
+loads the ID word, which ``hs_rdata`` still holds. The core reads
+PARITY_ERRORS only at 205.517 ns.
+
+::
+
+  199.377 reg_clk  rst_n=1 addr=0003 start=1 hs_req=0 hs_addr=0002 ack_sync=00 finish=0
+  201.262 clk      req_sync=11 request_new=1 hs_ack=0 hs_rdata=00000000
+  201.377 reg_clk  rst_n=0 addr=0003 start=0 hs_req=1 hs_addr=0003 ack_sync=00 finish=0
+  202.113 clk      req_sync=11 request_new=0 hs_ack=1 hs_rdata=dfd10001
+  203.377 reg_clk  rst_n=1 addr=0002 start=1 hs_req=0 hs_addr=0003 ack_sync=10 finish=0
+  205.377 reg_clk  rst_n=1 addr=0002 start=0 hs_req=1 hs_addr=0002 ack_sync=11 finish=1
+  205.517 clk      req_sync=11 request_new=1 hs_ack=0 hs_rdata=dfd10001
+  206.368 clk      req_sync=01 request_new=0 hs_ack=1 hs_rdata=00000777
+
+The fault was in the design. In test mode the register-domain reset acts at
+the first edge at which ``reg_rst_n`` is low, and ``dfdiv_regport`` cleared
+``hs_req`` at once, while the acknowledge of the aborted access was still in
+the acknowledge synchronizer, which has no reset. The start condition looks
+only at the synchronized level, so the first request after the reset took
+that acknowledge as its own. The bench follows Interface, section 5, which
+asks that such a request be performed and acknowledged once. The stale
+acknowledge was also taken at 3 and 10 ns, where the core had already written
+the new read data. Whether the run fails depends on the ratio and phase of
+the two clocks, so a sweep of ``clk`` and ``reg_clk`` was run as well. Its
+failures on the old RTL were at 0.851 and 2, 4.255 and 10, 8.5 and 10, 10 and
+12, 10 and 13, and 10 and 27 ns (``clk`` and ``reg_clk``).
+
+The change keeps ``hs_req`` high through a reset of the register domain alone
+until its acknowledge arrives, and drops that acknowledge (``abandoned``). No
+request starts while ``rst`` is high, and ``hs_req`` is cleared at once only
+while ``core_reset_seen`` shows a core reset as well. The 2 ns case is the
+tenth run of the bench (``+test=test_mode +reg_period_ns=2``), so the sign-off
+bench, coverage and mutants checks run it. The table below gives the runs
+before and after the change.
+
+========================================================  ==========  ==========
+Runs                                                      Before      After
+========================================================  ==========  ==========
+``test_mode`` at ``reg_clk`` 10, 5 and 3 ns               pass        pass
+``test_mode`` at ``reg_clk`` 2 ns                         fail        pass
+``test_mode``, ``clk`` 0.851, 4.255 and 10 ns by          5 fail      0 fail
+``reg_clk`` 1.5 to 31 ns, 51 runs
+the eight other runs, ``reg_reset`` and ``registers`` at  pass        pass
+2 ns
+register unit tests (10)                                  not run     pass
+mutant 8 (test-mode reset bypass)                         caught      caught
+mutant 108 (``rdata_reg`` load condition)                 caught      survives
+========================================================  ==========  ==========
+
+The failing run can be repeated on the RTL before the change with
+``tests/mutants/run_bench.sh``, which builds the bench in Verilator from any
+copy of the RTL::
+
+  mkdir -p /tmp/before && git archive 7871267^ rtl | tar -x -C /tmp/before
+  bash tests/mutants/run_bench.sh /tmp/before/rtl build/bench-before "+test=test_mode +reg_period_ns=2"
+
+Synthesis, equivalence and the layout were not rerun for this record. A
+short ``reg_rst_n`` pulse in functional mode with a fast ``reg_clk`` was not
+analysed, and section 1 (mutant 108) gives traces with both resets in which a
+request still finishes on an acknowledge that is not its own.
+
+6 Weaknesses found
 ==================
 
-- In test mode, with ``reg_clk`` at 2 ns, the ``test_mode`` run returns the
-  stale ID word on the design as it stands. It passes from 3 ns up, and the
-  run uses the 10 ns clock of the specification. The cause was not traced.
+- With core and register resets close together under a pending request, a
+  request can still finish on the acknowledge of an earlier one in the
+  proof's environment (section 1, mutant 108), where reset pulses may fall
+  between clock edges and ``reg_clk`` may run as fast as ``clk``. The right
+  word came back in the traces found, but only through timing. No bench run
+  covers such resets.
+- The same hazard was also traced by reasoning at the specified clocks,
+  without a run that shows it. After a core reset has set
+  ``core_reset_seen`` and the core, out of reset again, acknowledges the
+  pending request, a ``reg_rst_n`` pulse whose synchronous reset lasts one
+  ``reg_clk`` edge clears ``hs_req`` while that acknowledge is still in the
+  first synchronizer stage. The start condition sees only the second stage,
+  so a request in the next cycle can take the old acknowledge and its read
+  data. A fix holds ``hs_req`` until its acknowledge in this case too, or
+  waits for the synchronizer to drain before a new request. It is open.
+- Mutants 24, 105 and 108 survive and are not proved equivalent.
 - All gate-level runs above are at zero delay.

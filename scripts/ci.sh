@@ -44,6 +44,12 @@ step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,co
   -j "$THREADS" --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
+# Proofs on mutant survivors
+# ----------------------------------------------------------------------------
+
+step mutant-proofs python3 tests/mutants/prove.py 111 105 --work build/mutants/proofs
+
+# ----------------------------------------------------------------------------
 # Layout flow and its checks
 # ----------------------------------------------------------------------------
 
