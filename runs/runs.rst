@@ -36,10 +36,13 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
                                                                       sign-off runs 2 and 3
 9     final        +18.1    0      +11.5    0         0      n/a      M7 to M9 straps at 10.8 um;
                                                                       IR drop 1.27 %
+10    final        +19.3    0      +11.1    0         0      10,299   design-rule margins and ECO
+                                                                      round, register-port change;
+                                                                      whole run 5 SIGNOFF PASS
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
 Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are
-recorded in ``signoff_first.rst``. Run 4 gave its setup
+recorded in ``signoff_first.rst``, and run 10 in ``signoff_final.rst``. Run 4 gave its setup
 slack after global route, since it went no further.
 
 2 Sign-off timing

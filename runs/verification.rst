@@ -290,3 +290,90 @@ request still finishes on an acknowledge that is not its own.
   waits for the synchronizer to drain before a new request. It is open.
 - Mutants 24, 105 and 108 survive and are not proved equivalent.
 - All gate-level runs above are at zero delay.
+
+7 Core and register resets close together
+=========================================
+
+The ``reset_overlap`` run tests the second hazard of section 6 at the ports.
+A first read is raised, and a ``reg_rst_n`` pulse of 0.3 of a ``reg_clk``
+period, placed inside one period, gives the shortest synchronous reset of the
+register domain, two edges long. Its first edge falls 1 to 4 cycles after the
+read starts. A ``rst_n`` pulse of 300 ps is swept in steps of 100 ps from one
+``reg_clk`` period plus 8 ns before that edge to one period plus 1 ns after
+it. The requester holds ``reg_req`` high, moves to a second read in the first
+cycle after the reset and, after its ``reg_ack``, to a third read. Every
+``reg_ack`` must carry the data of the address then on the pins, and the
+second and third reads must be acknowledged exactly once. Each grid point is
+run with two sets of reads, ID then PARITY_ERRORS, and RECIP_TABLE[5] then
+ROOT_TABLE[7], both followed by ROOT_TABLE[300]. A table read takes three
+``clk`` cycles longer in the core. ``+overlap_step_ps`` and
+``+overlap_first_ps`` set the step and shift the grid.
+
+The table below gives the results on the current RTL. The last column comes
+from a copy of the bench with a probe, not kept, that counts the edges at
+which a request starts while ``hs_ack`` or either stage of the acknowledge
+synchronizer is still high.
+
+==============================  =======  ======  ==========================
+``reg_clk``                     Trials   Failed  Starts with an acknowledge
+                                                 on its way
+==============================  =======  ======  ==========================
+10 ns                           2328     0       0
+10 ns, grid shifted by 50 ps    2320     0       not probed
+3 ns                            1208     48      54
+2 ns                            1008     106     166
+==============================  =======  ======  ==========================
+
+At the specified clocks the window is not reached. The stale acknowledge must
+be low at the first reset edge and high at the second, one ``reg_clk`` period
+later. It can come about in two ways, and each needs a period shorter than
+about 5.1 ns, which is six ``clk`` cycles.
+
+- ``core_reset_seen`` is already set and ``hs_req`` is cleared at the first
+  reset edge. The acknowledge must then still be high one period after
+  ``hs_req`` fell. The core drops it within 3 cycles of that fall, or within
+  6 cycles for a table read that was already under way.
+- The ``rst_n`` pulse falls between the two edges, so ``hs_req`` is cleared at
+  the second. The read must then not yet be answered at the first edge,
+  although it started at least one period before. The core answers within
+  6 cycles of the start.
+
+At 3 ns only the table reads fail. They fail in the second way with
+``rst_n`` 0.8 to 2.9 ns after the first reset edge, and in the first way with
+``rst_n`` 5.2 to 6.3 ns before it. At 2 ns both sets of reads fail. Two
+of the messages are given below. In the second, the third read took the
+acknowledge of the second, which was answered twice::
+
+  reset_overlap, read of 1005, reset edge 1 cycles after it starts, rst_n 800 ps
+  from that edge, then 2007: read of 2007 returned 0001fa52, expected 0003063f
+  reset_overlap, read of 0003, reset edge 1 cycles after it starts, rst_n 600 ps
+  from that edge, then 0002: read of 212c returned 00000000, expected 0015ac5d
+
+A change was tried on a copy of the RTL. It clears ``hs_req`` in a
+register-domain reset only while the core is still in reset, as shown by a
+two-flop synchronizer in ``reg_clk`` that is cleared at once when
+``core_in_reset`` falls. In every other case the request is held until its
+acknowledge, which is dropped. The table below gives the result.
+
+===========  ================  ================
+``reg_clk``  Current RTL       Change tried
+===========  ================  ================
+10 ns        0 of 2328 fail    0 of 2328 fail
+3 ns         48 of 1208 fail   11 of 1208 fail
+2 ns         106 of 1008 fail  52 of 1008 fail
+===========  ================  ================
+
+The change is not enough. In the failures left, the core answers the first
+read both before and after the ``rst_n`` pulse, the first answer ends the
+held request, and the second answer ends the next request with the old read
+data. The RTL was not changed, and the hazard stays open below a ``reg_clk``
+period of about 5 ns. The ``reset_overlap`` run is not in the bench list,
+because it fails at 2 and 3 ns. The ten runs of the bench, the register unit
+tests and the sweep of section 5 were not run with the change.
+
+The runs are repeated with::
+
+  bash tests/mutants/run_bench.sh rtl build/overlap "+test=reset_overlap" \
+    "+test=reset_overlap +overlap_first_ps=50" \
+    "+test=reset_overlap +reg_period_ns=3 +verilator+error+limit+100000" \
+    "+test=reset_overlap +reg_period_ns=2 +verilator+error+limit+100000"
