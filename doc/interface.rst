@@ -400,6 +400,11 @@ given below.
 In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
 while its pin is low.
 
+The register port keeps these outcomes when both resets fall close together
+only if the ``reg_clk`` period is at least six ``clk`` periods (5.1 ns). The
+specified 10 ns meets this. With a shorter period, a read made just after such
+a pair of resets can return the data of the request before it.
+
 =================================
 Concurrent requests
 =================================

@@ -50,6 +50,14 @@ step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,co
 step mutant-proofs python3 tests/mutants/prove.py 111 105 --work build/mutants/proofs
 
 # ----------------------------------------------------------------------------
+# Overlapping resets at the specified register clock
+# ----------------------------------------------------------------------------
+
+# Below a reg_clk period of about 5 ns this run fails, which the record lists.
+step reset-overlap env BENCH_THREADS="$THREADS" bash tests/mutants/run_bench.sh rtl build/bench/reset-overlap \
+  "+test=reset_overlap" "+test=reset_overlap +overlap_first_ps=50"
+
+# ----------------------------------------------------------------------------
 # Layout flow and its checks
 # ----------------------------------------------------------------------------
 

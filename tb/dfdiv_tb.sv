@@ -1281,6 +1281,148 @@ module dfdiv_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Overlapping resets
+  // --------------------------------------------------------------------------
+
+  localparam logic [13:0] OVERLAP_FIRST_WORD  = RECIP_TABLE + 14'd5;
+  localparam logic [13:0] OVERLAP_SECOND_WORD = ROOT_TABLE + 14'd7;
+  localparam logic [13:0] OVERLAP_THIRD_WORD  = ROOT_TABLE + 14'd300;
+
+  // PARITY_ERRORS stays zero in this run, because no operation meets a bad
+  // table word.
+  function automatic logic [31:0] overlap_value(input logic [13:0] address);
+    case (address)
+      ID:                  return ID_VALUE;
+      PARITY_ERRORS:       return 32'h0;
+      OVERLAP_FIRST_WORD:  return {11'b0, table_image[5][20:0]};
+      OVERLAP_SECOND_WORD: return {11'b0, table_image[256 + 7][20:0]};
+      OVERLAP_THIRD_WORD:  return {11'b0, table_image[256 + 300][20:0]};
+      default:             return 32'hXXXX_XXXX;
+    endcase
+  endfunction
+
+  int overlap_trials;
+  int overlap_failures;
+
+  task automatic overlap_wait_ack(input string trial, input string what);
+    int waited = 0;
+    do begin
+      @(reg_sample);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("reset_overlap, %s: no reg_ack within %0d cycles for %s", trial, REG_TIMEOUT, what));
+  endtask
+
+  // A first read is raised, and a reg_rst_n pulse puts the register-domain
+  // reset on the edge lead_edges cycles after the read starts. A rst_n pulse
+  // comes skew_ps from that edge. The requester keeps reg_req high, moves to
+  // the second address in the first cycle after the reset and, after its
+  // reg_ack, to a third one. Each reg_ack must carry the data of the address
+  // then on the pins, and each of the last two requests gets exactly one.
+  task automatic overlap_trial(input int lead_edges, input int skew_ps, input logic [13:0] first,
+                               input logic [13:0] second);
+    int    period_ps       = int'(reg_period_ns * 1000.0);
+    int    core_at_ps      = (lead_edges + 3) * period_ps + skew_ps;
+    int    second_acks     = 0;
+    int    third_acks      = 0;
+    int    failures_before = failures;
+    bit    done            = 1'b0;
+    string trial = $sformatf("read of %h, reset edge %0d cycles after it starts, rst_n %0d ps from that edge, then %h",
+                             first, lead_edges, skew_ps, second);
+    overlap_trials++;
+    @(posedge reg_clk);
+    fork
+      begin
+        #(core_at_ps / 1000.0);
+        rst_n = 1'b0;
+        #0.3;
+        rst_n = 1'b1;
+      end
+
+      // Fall and rise both lie inside one reg_clk period, which gives the
+      // shortest synchronous reset, two edges long.
+      begin
+        #(lead_edges * period_ps / 1000.0 + offset_ns(0.1, reg_period_ns));
+        reg_rst_n = 1'b0;
+        #(offset_ns(0.3, reg_period_ns));
+        reg_rst_n = 1'b1;
+      end
+
+      begin
+        repeat (3)
+          @(negedge reg_clk);
+        reg_req   = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = first;
+        repeat (lead_edges + 2)
+          @(negedge reg_clk);
+        reg_addr = second;
+        overlap_wait_ack(trial, "the request in the first cycle after the reset");
+        @(negedge reg_clk);
+        reg_addr = OVERLAP_THIRD_WORD;
+        overlap_wait_ack(trial, "the request after it");
+        @(negedge reg_clk);
+        reg_req  = 1'b0;
+        reg_addr = 14'($urandom());
+        repeat (12)
+          @(negedge reg_clk);
+        done = 1'b1;
+      end
+
+      // reg_ack checker
+      while (!done) begin
+        @(reg_sample);
+        if (reg_ack === 1'b1) begin
+          if (reg_rdata !== overlap_value(reg_addr))
+            fail($sformatf("reset_overlap, %s: read of %h returned %h, expected %h",
+                           trial, reg_addr, reg_rdata, overlap_value(reg_addr)));
+          if (reg_addr == second)
+            second_acks++;
+          if (reg_addr == OVERLAP_THIRD_WORD)
+            third_acks++;
+        end
+      end
+    join
+
+    if (second_acks != 1 || third_acks != 1)
+      fail($sformatf("reset_overlap, %s: %0d and %0d acknowledges for the two requests after the reset, 1 and 1 expected",
+                     trial, second_acks, third_acks));
+    if (failures != failures_before)
+      overlap_failures++;
+  endtask
+
+  // The reset edge falls 1 to 4 cycles after the read starts, and rst_n is
+  // swept from a period plus 8 ns before that edge to a period plus 1 ns
+  // after it. That takes the re-run read and its acknowledge across both
+  // edges of the synchronous reset. The step and the first point of the
+  // grid can be set with +overlap_step_ps and +overlap_first_ps.
+  task automatic test_reset_overlap();
+    int period_ps = int'(reg_period_ns * 1000.0);
+    int step_ps;
+    int first_ps;
+    logic [13:0] firsts[2]  = '{ID, OVERLAP_FIRST_WORD};
+    logic [13:0] seconds[2] = '{PARITY_ERRORS, OVERLAP_SECOND_WORD};
+    if (!$value$plusargs("overlap_step_ps=%d", step_ps))
+      step_ps = 100;
+    if (!$value$plusargs("overlap_first_ps=%d", first_ps))
+      first_ps = 0;
+    overlap_trials   = 0;
+    overlap_failures = 0;
+
+    for (int lead_edges = 1; lead_edges <= 4; lead_edges++)
+      for (int skew_ps = first_ps - period_ps - 8000; skew_ps <= period_ps + 1000; skew_ps += step_ps)
+        foreach (firsts[pair])
+          if ((lead_edges + 3) * period_ps + skew_ps >= 0)
+            overlap_trial(lead_edges, skew_ps, firsts[pair], seconds[pair]);
+    $display("reset_overlap: %0d trials, %0d failed", overlap_trials, overlap_failures);
+
+    enable_unit();
+    load_vectors("random.vec");
+    run_vectors(0, 8, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
 
@@ -1389,14 +1531,15 @@ module dfdiv_tb;
         run_file("random.vec", 2);
         run_file("review.vec", 2);
       end
-      "kill":         test_kill();
-      "core_reset":   test_core_reset();
-      "reg_reset":    test_reg_reset();
-      "registers":    test_registers();
-      "parity":       test_parity();
-      "workload":     test_workload();
-      "test_mode":    test_test_mode();
-      default:        fail($sformatf("unknown test %s", test));
+      "kill":          test_kill();
+      "core_reset":    test_core_reset();
+      "reg_reset":     test_reg_reset();
+      "registers":     test_registers();
+      "parity":        test_parity();
+      "workload":      test_workload();
+      "test_mode":     test_test_mode();
+      "reset_overlap": test_reset_overlap();
+      default:         fail($sformatf("unknown test %s", test));
     endcase
 
     wait_idle();
