@@ -174,3 +174,75 @@ reason for none, and the test or run that covers it.
        ``reg_req`` still high afterwards is a new request.
      - The register-port run of the testbench, with a bridge that holds
        ``reg_req`` high and changes the address after each ``reg_ack``.
+
+==============================
+Coverage on the final layout
+==============================
+
+The table below names, for each finding, the test or run that covers it on
+the final layout of commit ``e3a549c`` and its result. Sign-off checks are
+those of whole run 5, which gave SIGNOFF PASS. Bench runs are named by their
+``+test`` value, and each passed in the bench check on the RTL and in the
+gate-level check on the synthesized and final netlists of run 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Test or run
+     - Result
+   * - DR-1
+     - Bench run ``random`` with the review vectors (both cases), the model
+       tests of the test command
+     - pass
+   * - DR-2
+     - Bench run ``random`` with the review vectors (square root of 2 in both
+       formats and all modes), the tests of the reference
+     - pass
+   * - DR-3
+     - Bench runs ``core_reset`` and ``reg_reset``, which assert each reset at
+       several offsets in mid-traffic
+     - pass
+   * - DR-4
+     - Bench run ``workload``, which holds ``issue_valid`` high between
+       operations
+     - pass
+   * - DR-5
+     - Bench run ``kill`` (kills two, one and zero cycles before
+       ``result_valid``)
+     - pass
+   * - DR-6
+     - Bench run ``random`` with the review vectors (x/x, one unit above and below,
+       4/3 and 2/3)
+     - pass
+   * - DR-7
+     - Sign-off goal ``bench_max_div128_cycles``
+     - pass, 70 cycles (at most 90)
+   * - DR-8
+     - Sign-off checks size and goals
+     - pass, 65,196 cells of 130,000 planned; die 15,624 um2 of 15,625
+   * - DR-9
+     - Sign-off checks power and ir
+     - pass, 32.26 mW; drop 1.26 % (VDD) and 1.00 % (VSS)
+   * - DR-10
+     - Sign-off check gatesim (three random starts and all ones, every bench
+       run) and ``make xcheck`` (four-state reset)
+     - pass, 20 of 20; no control output unknown after reset
+   * - DR-11
+     - Sign-off checks grid and ir
+     - pass, 7 of 7 and 2 of 2
+   * - DR-12
+     - Sign-off check clocks and ``make check-clocks``
+     - pass; port registers within 9.1 ps of the mean (sign-off, SS) and
+       10.9 ps (own check)
+   * - R2-1
+     - Bench run ``core_reset`` (``rst_n`` 30 to 700 ps before the result
+       edge) and sign-off check slack (the reset pipeline is timed)
+     - pass
+   * - R2-2
+     - Bench runs ``registers`` (a bridge that holds ``reg_req`` high),
+       ``test_mode`` at 10 ns and at 2 ns, and ``reset_overlap`` at 10 ns in
+       the test command
+     - pass; ``reset_overlap`` fails at 3 ns and 2 ns, below the specified
+       ``reg_clk`` (listed in the verification record)

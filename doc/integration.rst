@@ -20,40 +20,57 @@ Macro
 ========
 
 One dfdiv macro is placed in the floating-point row of each core, between the
-register file and the result bus, in the same orientation in all cores. The
-issue pins face the register file on the west edge, and the result pins face
-the result bus on the east edge. The macro is delivered as GDS, a LEF
-abstract, Liberty models at the SS, TT and FF corners and a netlist. The
-Liberty arcs match routed flat timing within 10 ps.
+register file and the result bus, in the same orientation in all cores (R0,
+unmirrored). The issue pins face the register file on the west edge, and the
+result pins face the result bus on the east edge. The macro is delivered as
+GDS, a LEF abstract, Liberty models at the SS, TT and FF corners, the final
+netlist, SPEF and the SDC of each mode, all built by ``make views`` from the
+final layout. The Liberty arcs match routed flat timing within 1.97 ps at each
+corner (``runs/views.rst``).
 
 The outline is 102.06 um wide and 153.09 um tall (15,624 um2), set at 63 %
-utilization of the frozen netlist. The LEF abstract gives the same size. Signals inside the macro
-use M1 to M7, and M8 and M9 carry its power grid, with the supply pins on M9.
+utilization of the frozen netlist, with its origin at the south-west corner.
+Signals inside the macro use M1 to M7, and the abstract blocks M1 to M7 over
+the whole outline. M8 and M9 carry the power grid, and the supply pins VDD and
+VSS are its nine M9 straps each.
 
 =========
 Pin map
 =========
 
-The pins are placed on three edges as listed below. The north edge carries no
-pins. Exact coordinates are in the LEF abstract.
+The pins are placed on three edges as listed below, with the coordinates of
+their centres from the LEF abstract. The north edge carries no pins.
 
-======  =====  =====================================================================
-Edge    Layer  Pins, from south to north or from west to east
-======  =====  =====================================================================
-West    M4     operand bits 0 to 127, each operand-A bit i with operand-B bit i in
-               the next slot above, ``clk`` at mid-height among them, and the
-               other issue pins and ``kill`` at the north end
-East    M4     result bits 0 to 127, then at the north end ``result_valid``,
-               ``result_flags``, ``result_tag`` and ``result_table_error``
-South   M5     register port, ``rst_n``, ``reg_rst_n``, ``scan_en``,
-               ``test_mode``, ``scan_in`` and ``scan_out``
-======  =====  =====================================================================
+=====  =====  ==================================  ================================
+Edge   Layer  Pins                                Centres, um
+=====  =====  ==================================  ================================
+West   M4     ``issue_operand_a[i]``              x 0.042, y 3.084 + 1.008 i
+West   M4     ``issue_operand_b[i]``              x 0.042, y 3.132 + 1.008 i
+West   M4     ``clk``                             x 0.042, y 76.572
+West   M4     ``kill``, ``issue_tag``,            x 0.042, y 146.028 to 151.020,
+              ``issue_round_mode``,               in the order given
+              ``issue_format``,
+              ``issue_opcode``,
+              ``issue_ready``, ``issue_valid``
+East   M4     ``result_data[i]``                  x 102.018, y 3.084 + 1.008 i
+East   M4     ``result_table_error``,             x 102.018, y 146.412 to 151.020,
+              ``result_tag``, ``result_flags``,   in the order given
+              ``result_valid``
+South  M5     ``reg_clk``, ``reg_rst_n``,         y 0.042, x 3.084 to 6.540,
+              ``reg_req``, ``reg_write``,         in the order given
+              ``reg_ack``
+South  M5     ``reg_addr``, ``reg_wdata``,        y 0.042, x 7.404 to 73.932
+              ``reg_rdata``
+South  M5     ``rst_n``, ``test_mode``,           y 0.042, x 74.796 to 97.260
+              ``scan_en``, ``scan_in``,
+              ``scan_out``
+=====  =====  ==================================  ================================
 
-Operand-A bit i on the west edge and result bit i on the east edge are placed
-on the same M4 track, with bit 0 at the south end and bit 127 at the north
-end. A core whose row is bit-aligned can therefore reach both with straight M4
-wires. The pin check of the hand-off accepts no pair that is more than one
-track apart.
+Operand-A bit i on the west edge and result bit i on the east edge lie on
+the same M4 track, 1.008 um apart from one bit to the next, with bit 0 at the
+south end. A core whose row is bit-aligned can therefore reach both with
+straight M4 wires. ``make check-pins`` reads the LEF abstract and finds all
+128 pairs at an offset of 0.000 um and every pin on its edge.
 
 ========
 Clocks
@@ -61,17 +78,28 @@ Clocks
 
 ``clk`` enters at mid-height on the west edge and ``reg_clk`` on the south
 edge. The two clocks are asynchronous to each other. The clock trees inside
-the macro are balanced to the window below, and the core can treat each clock
-pin as a sink with a fixed latency.
+the macro are balanced, and each Liberty model gives its clock pins the
+earliest and the latest arrival at the registers and SRAMs
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so that the core's tree
+can be balanced to the macro. The table below gives the rising-edge values of
+the models at a clock slew of 40 ps, without derates, from the views of the
+final layout.
 
-====================================================  ================  ==================
-Figure                                                Corners           Value
-====================================================  ================  ==================
-Insertion delay at each flop and SRAM, both clocks    slow              300 ps to 380 ps
-Skew, both clocks                                     slow and fast     60 ps at most
-Port register from the mean arrival                   slow and fast     30 ps at most
-Insertion delay at the fast corner                    fast              section 7
-====================================================  ================  ==================
+=========  ================  ================  ================
+Clock      SS, ps            TT, ps            FF, ps
+=========  ================  ================  ================
+clk        333.3 to 386.9    239.8 to 279.6    181.6 to 216.5
+reg_clk    313.4 to 323.1    228.4 to 234.7    175.7 to 182.0
+=========  ================  ================  ================
+
+The project's clock check (``make check-clocks``) times the same layout in
+OpenROAD with the driving cell of the SDC, as midpoints of early and late
+arrival. It gives ``clk`` 332.2 ps to 370.0 ps at SS (skew 37.8 ps) and
+172.5 ps to 198.0 ps at FF (skew 25.5 ps), and ``reg_clk`` 307.3 ps to
+310.8 ps at SS (3.5 ps) and 166.0 ps to 168.0 ps at FF (2.0 ps). The port
+registers lie within 10.9 ps of the mean arrival. The latest ``clk`` arrival
+of the model at SS is 16.9 ps later than the check's, and the two have not
+been reconciled. The core should balance to the model.
 
 ==============
 Port budgets
@@ -80,18 +108,26 @@ Port budgets
 The budgets below count from the mean clock arrival at the registers of the
 macro. The external share is the part of the period that the core may use
 outside the macro, for an input from its launching register to the pin and for
-an output from the pin to its capturing register, setup included.
+an output from the pin to its capturing register, setup included. The last
+column gives the worst slack of sign-off run 5 against the budget at SS.
 
-=====================================  ===========  ===========  ==============
-Ports                                  Direction    Clock        External share
-=====================================  ===========  ===========  ==============
-``issue_*`` except ``issue_ready``     in           clk          383 ps
-``kill``                               in           clk          468 ps
-``issue_ready``                        out          clk          426 ps
-``result_*``                           out          clk          426 ps
-``reg_*``                              in and out   reg_clk      4 ns
-All ports in scan shift                in and out   10 ns clock  4 ns
-=====================================  ===========  ===========  ==============
+=====================================  =========  =========  ==============  ============
+Ports                                  Direction  Clock      External share  Slack at SS
+=====================================  =========  =========  ==============  ============
+``issue_*`` except ``issue_ready``     in         clk        383 ps          met (a)
+``kill``                               in         clk        468 ps          met (a)
+``issue_ready``, ``result_*``          out        clk        426 ps          +171.2 ps
+``reg_*``                              in and     reg_clk    4 ns            +5.3 ns
+                                       out
+All ports in scan shift                in and     10 ns      4 ns            +5.3 ns
+                                       out        clock
+=====================================  =========  =========  ==============  ============
+
+(a) Every input path meets its budget, and the worst setup slack of the mode
+(+26.8 ps) lies inside the macro. At FF the models give the issue inputs a
+setup time of about -95 ps and a hold time of about 140 ps at the pin, against
+an insertion delay of about 200 ps, because 820 hold buffers sit behind the
+input ports to meet a minimum input delay of 0 ps.
 
 Each issue and ``kill`` input goes straight into a register at the west edge,
 and each result output and ``issue_ready`` comes straight from a register at
@@ -118,7 +154,9 @@ the unit into use in the steps below.
 A reset of the core domain alone clears ENABLE and PARITY_ERRORS, drops the
 operation in flight and keeps the tables. Firmware then repeats step 5 only. A
 reset of the register domain alone does not disturb the core, and nothing
-needs to be repeated.
+needs to be repeated. The register port is specified for a ``reg_clk`` period
+of at least six ``clk`` periods when both resets can fall close together
+(Interface, section Resets).
 
 ============
 Table load
@@ -135,37 +173,69 @@ A register access takes about ten ``reg_clk`` cycles. The load therefore takes
 unit is idle, because an operation that runs during a write may use the old or
 the new word.
 
+=======================
+Parity errors and kill
+=======================
+
+Each seed read checks the parity of its word. An operation that meets a
+parity error returns the parity-error result with ``result_table_error`` high,
+and PARITY_ERRORS counts the error (Interface, section Parity). Firmware
+should then reload the tables and clear PARITY_ERRORS.
+
+``kill`` drops the operation in flight when it is sampled at least one edge
+before the edge at which ``result_valid`` would rise, and ``issue_ready``
+returns high within 3 cycles (Interface, section Kill). A kill sampled later,
+or while the unit is idle, has no effect.
+
 ===================
 Measured figures
 ===================
 
-The figures below were measured on the final layout at 16 digits per pass
-(the run recorded as run 7 in the layout runs) and in the sustained workload
-run of the testbench. Clock figures come from the project's clock check on
-the final DEF and SPEF, as midpoints of early and late arrival.
+The figures below were measured on the final layout of commit ``e3a549c`` in
+whole sign-off run 5 (``runs/signoff_final.rst``) and, for the clocks, by
+``make check-clocks``, unless the row names another source.
 
 ============================================  ====================  ======================
 Figure                                        Target                Measured
 ============================================  ====================  ======================
-Die outline                                   1.5 x as tall as      102.06 um x 153.09 um
-                                              wide
-Synthesized standard cells                    130,000 at most       65,079
-Utilization entering placement                63 %                  63.10 %
-``clk`` insertion delay, slow corner          300 ps to 380 ps      338.8 ps to 370.2 ps
-``clk`` insertion delay, fast corner          reported              177.1 ps to 197.7 ps
-``clk`` skew, slow and fast corners           60 ps at most         31.3 ps and 20.6 ps
-``reg_clk`` insertion delay, slow corner      300 ps to 380 ps      312.7 ps to 314.2 ps
-``reg_clk`` insertion delay, fast corner      reported              169.6 ps to 173.3 ps
-``reg_clk`` skew, slow and fast corners       60 ps at most         1.5 ps and 3.7 ps
-Port registers from the mean arrival          30 ps at most         10.0 ps (``clk``, slow)
-Setup slack, mode func, slow corner           0 ps or more          +26.1 ps
-Hold slack, fast corner                       0 ps or more          +11.0 ps
-Static IR drop                                2 % per rail          see the README
+Die outline                                   15,625 um2 at most    102.06 um x 153.09 um
+                                                                    (15,624 um2)
+Synthesized standard cells                    130,000 at most       65,318
+Utilization entering placement                63 %                  63.25 %
+``clk`` insertion delay, slow corner          300 ps to 380 ps      332.2 ps to 370.0 ps
+                                                                    (model: 333.3 ps to
+                                                                    386.9 ps)
+``clk`` skew, slow and fast corners           60 ps at most         37.8 ps and 25.5 ps
+``reg_clk`` insertion delay, slow corner      300 ps to 380 ps      307.3 ps to 310.8 ps
+``reg_clk`` skew, slow and fast corners       60 ps at most         3.5 ps and 2.0 ps
+Port registers from the mean arrival          30 ps at most         10.9 ps (``clk``, slow)
+Setup slack, mode func, slow corner           0 ps or more          +26.8 ps
+Hold slack, every mode and corner             0 ps or more          +10.9 ps (FF)
+Static IR drop                                2 % per rail          VDD 1.26 %, VSS 1.00 %
+Power, workload run at TT                     reported              32.26 mW (estimate)
 Decimal128 divide latency                     90 cycles at most     70 cycles
 Square-root latency, decimal128               reported              99 cycles
-Liberty arcs against routed flat timing       10 ps at most         not yet measured
-Matched pin pairs                             one track at most     128 of 128 on one track
+Liberty arcs against routed flat timing       10 ps at most         1.97 ps worst (FF)
+Matched pin pairs                             one track at most     128 of 128, 0.000 um
 ============================================  ====================  ======================
 
-Figures that depend on SRAM timing or power rest on the typical-only SRAM
-model and are estimates.
+The power and the IR drop rest on the typical-only SRAM model (with 1.5 mW
+added for each SRAM in the drop), as do the paths through the SRAMs, and are
+estimates.
+
+==================================
+Not signed off or not checked
+==================================
+
+- The DRC deck ran on three draws of 36 of the die's 176 windows, and ASAP7
+  has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
+  pins.
+- The SRAMs have a typical view only, so their paths, power and drop are
+  estimates.
+- The LEF abstract carries no antenna values, and its clock pins are marked
+  ``USE SIGNAL``.
+- The Liberty models hold the functional mode only. The scan shift mode has
+  no model.
+- The models' latest ``clk`` arrival at SS (386.9 ps) and the clock check's
+  (370.0 ps) differ by 16.9 ps, and the cause has not been traced.
+- Scan capture is not simulated. Gate-level runs are at zero delay.
