@@ -14,16 +14,17 @@ The sign-off command's mutants and coverage checks were run on the RTL with
 the bench of eight runs, then again after the bench gained the tests below.
 Both runs used ``signoff run signoff/dfdiv.toml --only mutants,coverage -j 4``.
 The mutants check alone was run once more, in 621 s, after the register-port
-change of section 5 and with the bench of ten runs. The table below gives the
-figures of all three runs.
+change of section 5 and with the bench of ten runs, and coverage with it in
+the release run of ``runs/release.rst``. The table below gives the figures of
+all three.
 
 ====================  ===================  ===================  ===================
 Figure                Eight runs           Nine runs            Ten runs, new port
 ====================  ===================  ===================  ===================
 Mutants, all          28 of 30             29 of 30             29 of 30
 Mutants, control      17 of 20             18 of 20             17 of 20
-Lines covered         99.59 % (980/984)    99.6 % (996/1000)    not rerun
-Branches covered      98.77 % (403/408)    99.27 % (408/411)    not rerun
+Lines covered         99.59 % (980/984)    99.6 % (996/1000)    99.60 % (1001/1005)
+Branches covered      98.77 % (403/408)    99.27 % (408/411)    99.28 % (411/414)
 Survivors             8, 25, 105, 107,     24, 105, 111         24, 105, 108, 111
                       110
 ====================  ===================  ===================  ===================

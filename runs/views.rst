@@ -102,9 +102,10 @@ reg_clk    fall    358.5   367.1   248.5   255.3   186.0   192.8
 =========  ======  ======  ======  ======  ======  ======  ======
 
 The 53.6 ps between the earliest and the latest ``clk`` register at SS is
-1.7 times the skew of 31.3 ps that the integration note gives in section 7.
-That figure came from an earlier layout, as midpoints of early and late
-arrival with the driving cell of the SDC, and the two were not reconciled.
+1.4 times the skew of 37.8 ps that ``make check-clocks`` gives for the same
+layout, as midpoints of early and late arrival in OpenROAD with the driving
+cell of the SDC. The latest arrival differs by 16.9 ps (386.9 ps against
+370.0 ps), and the two have not been reconciled.
 
 4 Arc check
 ===========

@@ -21,9 +21,11 @@ design, so most gates take the unit of their netlist neighbours
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its `make signoff` from a fresh
-clone with an empty build folder is recorded in `runs/release.rst`, and what
-is closed and open in it is listed under Status.
+Release 1.0 is commit `4a16212`, tagged `v1.0`. `make signoff` from a fresh
+clone of it with an empty build folder gave SIGNOFF PASS (29 checks passed, 5
+not applicable) with the figures of run 5, and `make views check-arcs
+check-pins` passed there (`runs/release.rst`). What is closed and open in it
+is listed under Status.
 
 ## Targets and results
 
