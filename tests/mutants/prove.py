@@ -352,7 +352,7 @@ def main():
             print(f"FAIL {mutant}: no harness")
             failed += 1
             continue
-        folder = Path(arguments.work) / f"mutant_{mutant}" / ("cover" if arguments.cover else "prove")
+        folder = Path(arguments.work).resolve() / f"mutant_{mutant}" / ("cover" if arguments.cover else "prove")
         folder.mkdir(parents=True, exist_ok=True)
         files = build_harness(mutant, folder)
         depth = arguments.depth or (24 if arguments.cover else HARNESSES[mutant]["depth"])
