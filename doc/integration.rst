@@ -97,9 +97,13 @@ OpenROAD with the driving cell of the SDC, as midpoints of early and late
 arrival. It gives ``clk`` 332.2 ps to 370.0 ps at SS (skew 37.8 ps) and
 172.5 ps to 198.0 ps at FF (skew 25.5 ps), and ``reg_clk`` 307.3 ps to
 310.8 ps at SS (3.5 ps) and 166.0 ps to 168.0 ps at FF (2.0 ps). The port
-registers lie within 10.9 ps of the mean arrival. The latest ``clk`` arrival
-of the model at SS is 16.9 ps later than the check's, and the two have not
-been reconciled. The core should balance to the model.
+registers lie within 10.9 ps of the mean arrival. The model's arrivals at SS
+lie about 16 ps later than the check's, because the model is read at a clock
+slew of 40 ps at the pin and the check uses the SDC's driving cell. With that
+slew and no derate, OpenROAD gives 347.6 ps to 386.8 ps at the registers of
+the same layout, as the model does. The window of 300 ps to 380 ps therefore
+holds for a clock that reaches the pin with the slew of a BUFx8 driver, and
+the core should balance to the model at its own slew.
 
 ==============
 Port budgets
@@ -236,6 +240,7 @@ Not signed off or not checked
   ``USE SIGNAL``.
 - The Liberty models hold the functional mode only. The scan shift mode has
   no model.
-- The models' latest ``clk`` arrival at SS (386.9 ps) and the clock check's
-  (370.0 ps) differ by 16.9 ps, and the cause has not been traced.
+- At a clock slew of 40 ps the latest ``clk`` arrival at SS is 386.9 ps,
+  above the 380 ps window that the clock check meets with the SDC's driving
+  cell (section 3).
 - Scan capture is not simulated. Gate-level runs are at zero delay.

@@ -47,7 +47,7 @@ and the run records.
 | Die area | at most 15,625 um2 | 15,624 um2 (102.06 x 153.09 um) | run 5, goals |
 | Outline | height 1.5 x width, 63% utilization | 1.50, 63.25% entering placement, 68% final | `make check-floorplan` |
 | Operand-A / result pin alignment | one track for every bit | 128 of 128 at 0.000 um | `make check-pins` on the LEF |
-| Clock insertion delay | 300 to 380 ps at SS | clk 332.2 to 370.0 ps, reg_clk 307.3 to 310.8 ps; Liberty clk 333.3 to 386.9 ps (see Open) | `make check-clocks`, `make views` |
+| Clock insertion delay | 300 to 380 ps at SS | clk 332.2 to 370.0 ps, reg_clk 307.3 to 310.8 ps; Liberty clk 333.3 to 386.9 ps at a 40 ps clock slew (see Open) | `make check-clocks`, `make views` |
 | Clock skew | within 60 ps at SS and FF | clk 37.8 / 25.5 ps, reg_clk 3.5 / 2.0 ps | `make check-clocks` |
 | Port registers | within 30 ps of the mean | 10.9 ps (own check), 9.1 ps (sign-off) | `make check-clocks`, run 5 |
 | SLVT share | at most 32% of cells | 29.3% synthesized, 26.9% placed, 26.1% final | `make check-cells` |
@@ -86,10 +86,13 @@ Open:
   5.1 ns. The run `reset_overlap` shows it at 3 ns and 2 ns and passes at the
   specified 10 ns; the Interface states the bound, and a complete fix is
   open.
-- The Liberty model's latest `clk` arrival at SS (386.9 ps) lies 16.9 ps
-  above the clock check's (370.0 ps) and above the 380 ps window; the cause
-  has not been traced. The models cover the functional mode only, and the
-  LEF abstract carries no antenna values.
+- At a clock slew of 40 ps at the pin, the latest `clk` arrival at SS is
+  386.9 ps, above the 380 ps window, which the clock check meets (370.0 ps)
+  with the SDC's driving cell on `clk`. Both timers agree at equal
+  conditions (OpenROAD gives 386.8 ps with the model's 40 ps slew and no
+  derate), so the window holds only for a sharp clock at the pin. The models
+  cover the functional mode only, and the LEF abstract carries no antenna
+  values.
 - Scan capture is not simulated, and gate-level runs are at zero delay.
 - DRC ran on three draws of 36 of the die's 176 windows, and ASAP7 has no LVS
   deck (the GDS was traced to the cells' pins). Figures that rest on the
