@@ -101,7 +101,7 @@ registers lie within 10.9 ps of the mean arrival. The model's arrivals at SS
 lie about 16 ps later than the check's, because the model is read at a clock
 slew of 40 ps at the pin and the check uses the SDC's driving cell. With that
 slew and no derate, OpenROAD gives 347.6 ps to 386.8 ps at the registers of
-the same layout, as the model does. The window of 300 ps to 380 ps therefore
+the same layout, and the latest equals the model's. The window of 300 ps to 380 ps therefore
 holds for a clock that reaches the pin with the slew of a BUFx8 driver, and
 the core should balance to the model at its own slew.
 

@@ -107,8 +107,9 @@ layout, as midpoints of early and late arrival in OpenROAD with the driving
 cell of the SDC. The latest arrival differs by 16.9 ps (386.9 ps against
 370.0 ps). The difference is the clock slew at the pin: with the driving
 cells removed, a 40 ps slew on ``clk`` and no derate, OpenROAD gives 347.6 ps
-to 386.8 ps at the register clock pins, and the router 347.5 ps to 386.9 ps,
-as the model does (the model's 333.3 ps minimum is an SRAM clock pin).
+to 386.8 ps at the register clock pins, and the router 347.5 ps to 386.9 ps.
+The latest equals the model's. The model's minimum of 333.3 ps lies below the
+earliest register and was not traced to its pin.
 
 4 Arc check
 ===========
