@@ -212,13 +212,16 @@ signoff: final check-floorplan check-cells check-clocks equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
-# Insertion delay, skew and port-register spread on the final layout. The
-# limits can be tightened here, e.g. CLOCK_WINDOW="320 360".
+# Insertion delay, skew and port-register spread on the final layout, then
+# the insertion at each clock port slew of CLOCK_SLEWS without the driving
+# cell. The limits can be tightened here, e.g. CLOCK_WINDOW="320 360" or
+# SLEW_WINDOW="310 370".
 check-clocks: $(FINAL_DIR)/dfdiv_final.def
 	$(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=clock_check \
 	  RUN_SCRIPT=$(abspath scripts/clock_check.tcl) CHECK_DEF=$(abspath $<) \
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
-	  CLOCK_WINDOW="$(CLOCK_WINDOW)" CLOCK_SKEW=$(CLOCK_SKEW) PORT_SPREAD=$(PORT_SPREAD)
+	  CLOCK_WINDOW="$(CLOCK_WINDOW)" CLOCK_SKEW=$(CLOCK_SKEW) PORT_SPREAD=$(PORT_SPREAD) \
+	  CLOCK_SLEWS="$(CLOCK_SLEWS)" SLEW_WINDOW="$(SLEW_WINDOW)"
 
 # Five worst setup paths at SS and hold paths at FF on the final layout, each
 # corner in a session of its own, then what limits each path
