@@ -6,6 +6,9 @@
 VIEWS_DIR    ?= $(BUILD)/views
 VIEW_CORNERS  = ss tt ff
 
+# Upper end of the clock slew range at the clk and reg_clk pins (ps)
+CLOCK_SLEW_MAX = 50
+
 .PHONY: views check-arcs check-pins
 
 # ----------------------------------------------------------------------------
@@ -78,7 +81,7 @@ $(VIEWS_DIR)/dfdiv_%.lib: $(VIEWS_DIR)/dfdiv_views.sdc $(VIEWS_DIR)/inputs.sha25
 	  VIEW_LIBRARY=dfdiv_$* VIEW_LIB=$@.written \
 	  $(VIEW_RUN) flow/views_lib.tcl > $(@D)/logs/lib_$*.log 2>&1 || (tail -20 $(@D)/logs/lib_$*.log; exit 1)
 	python3 scripts/views_files.py liberty $@.written --layout $(FINAL_LAYOUT) --spef $(FINAL_SPEF) \
-	  --sdc $< --sdc-source constraints/dfdiv_func.sdc -o $@
+	  --sdc $< --sdc-source constraints/dfdiv_func.sdc --clock-max-transition $(CLOCK_SLEW_MAX) -o $@
 	rm $@.written
 
 # ----------------------------------------------------------------------------

@@ -103,6 +103,17 @@ def liberty_comment(arguments):
                              content, count=1, flags=re.M)
     if count != 1:
         fail("%s has no comment attribute" % arguments.liberty)
+
+    # The clock pins accept the slew range of the specification, so their
+    # limit is its upper end in place of the writer's own.
+    for pin in arguments.clock_pins:
+        block = re.search(r'^\s*pin\("%s"\)\s*\{.*?^\s*max_transition : [0-9.]+;' % re.escape(pin), content, re.M | re.S)
+        if not block:
+            fail("%s has no max_transition on pin %s" % (arguments.liberty, pin))
+        limit = re.sub(r'max_transition : [0-9.]+;', "max_transition : %.5f;" % arguments.clock_max_transition,
+                       block.group(0)[block.group(0).rindex("max_transition"):])
+        content = content[:block.start()] + block.group(0)[:block.group(0).rindex("max_transition")] + limit + \
+            content[block.end():]
     with open(arguments.output, "w") as text:
         text.write(content)
 
@@ -133,6 +144,8 @@ def main():
     liberty.add_argument("--sdc", required=True)
     liberty.add_argument("--sdc-source", required=True, help="mode SDC that the view SDC was made from")
     liberty.add_argument("--spef", required=True)
+    liberty.add_argument("--clock-pins", nargs="+", default=["clk", "reg_clk"])
+    liberty.add_argument("--clock-max-transition", type=float, required=True, help="largest clock slew, in ps")
     liberty.add_argument("-o", "--output", required=True)
     liberty.set_defaults(run=liberty_comment)
 
