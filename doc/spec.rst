@@ -117,6 +117,10 @@ Clock        func         shift
 ``reg_clk``  10 ns        10 ns
 ===========  ===========  ===========
 
+Each clock pin accepts a slew of 10 ps to 50 ps (10 % to 90 %) at SS and FF.
+The insertion window of the clock trees holds over that whole range, and the
+Liberty models give both pins a ``max_transition`` of 50 ps.
+
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and
 mode ``shift`` holds both at 1. Clock uncertainty is 26 ps for setup and 8 ps
 for hold in both modes, with a 5 % OCV derate at each corner. The SRAM arcs
@@ -417,22 +421,32 @@ drop was 5.48 % on VSS, because no VSS strap on M8 crossed the SRAM row. At
 Clock structure
 =================
 
-``clk`` enters at mid-height on the west edge and runs on a trunk to the
-centre of the die, where a balanced tree starts. Clock gates are placed next
-to their register groups. The SRAM clock pins join the register tree behind
-their clock gates. ``reg_clk`` enters on the south edge and drives a small
-tree in the south strip. That tree needs added delay in its trunk to reach the
-lower end of the insertion window.
+``clk`` enters at mid-height on the west edge. An SLVT root buffer next to
+the pin drives a trunk of four BUFx24 stages to the centre of the die, where a
+balanced tree starts. The root's delay changes by about 6 ps over the slew
+range, against about 15 ps for the tree's BUFx12. Clock gates are placed next
+to their register groups. The SRAM gates lie along the SRAM row, and each half
+of the row has a spine buffer that drives its six gates. A feed buffer next to
+a tree buffer drives each spine, from the tree net that brings those SRAMs
+nearest the mean arrival of the registers. ``reg_clk`` enters on the south
+edge and drives a small tree in the south strip, behind its own SLVT root and
+five stacked buffers that bring it into the same window.
 
 The clock trees must meet the targets below.
 
 ========================================  ==============  ==================
 Target                                    Corners         Value
 ========================================  ==============  ==================
-Insertion delay at each flop and SRAM     slow            300 ps to 380 ps
+Insertion delay at each flop and SRAM     slow, pin slew  300 ps to 380 ps
+                                          10 to 50 ps
 Skew                                      slow and fast   60 ps at most
 Port register from the mean arrival       slow and fast   30 ps at most
 ========================================  ==============  ==================
+
+The trees are built to 305 ps to 375 ps, so that 5 ps are left at each end of
+the window. The earliest sink is read at its early arrival and the latest at
+its late arrival, without derates, as the Liberty models give them. A clock
+gate's own pin lies ahead of its registers and is not a sink.
 
 The insertion window applies to both clocks, because the core tree is balanced
 to it. The port registers are those of the issue, ``kill``, ``issue_ready``,

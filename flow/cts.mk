@@ -19,10 +19,16 @@ export CLOCK_SDC              = $(PROJECT_DIR)/constraints/dfdiv_func.sdc
 # Trees
 # ----------------------------------------------------------------------------
 
-export CLOCK_TRUNK_CELL       = BUFx12_ASAP7_75t_R
+# The root next to each clock pin is an SLVT cell, whose delay moves least
+# with the clock slew that the integrating design delivers there. Four
+# BUFx24 stages on the clk trunk and five stacked BUFx12 stages on the
+# reg_clk trunk set the insertion delay in the middle of its window.
+export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_SL
 export CLOCK_TREE_CELL        = BUFx12_ASAP7_75t_R
-export CLK_TRUNK_STAGES       = 3
-export REG_CLK_TRUNK_STAGES   = 4
+export CLK_TRUNK_CELL         = BUFx24_ASAP7_75t_R
+export CLK_TRUNK_STAGES       = 4
+export REG_CLK_TRUNK_CELL     = BUFx12_ASAP7_75t_R
+export REG_CLK_TRUNK_STAGES   = 5
 
 # ----------------------------------------------------------------------------
 # SRAM clock gates
@@ -30,8 +36,17 @@ export REG_CLK_TRUNK_STAGES   = 4
 
 export SRAM_GATE_CELL         = ICGx4_ASAP7_75t_SL
 
-# SRAM gates and port registers move to tree nets within this many um, if
-# their arrival lies further than the tolerance (ps) from the mean.
+# Each half of the SRAM row has a spine and a feed buffer. The feed tries
+# each of its cells on the tree nets that put the SRAMs within the window
+# (ps) of the mean.
+export SRAM_SPINE_CELL        = BUFx12_ASAP7_75t_R
+export SRAM_FEED_CELLS        = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                                BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+                                BUFx24_ASAP7_75t_R
+export SRAM_FEED_WINDOW       = 25
+
+# Port registers move to tree nets within this many um, if their arrival
+# lies further than the tolerance (ps) from the mean.
 export CLOCK_HANG_RADIUS      = 20
 export CLOCK_HANG_TOLERANCE   = 10
 

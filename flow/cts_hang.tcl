@@ -172,12 +172,139 @@ proc hang {iterm sink_pin clock nets} {
 
 set nets [tree_nets]
 
-# SRAM clock gates, judged at the SRAM clock pin
-foreach entry $sram_gates {
-    lassign $entry inst gate net_name
-    set sink_pin [sta_pin [$inst findITerm clk]]
-    lassign [hang [$gate findITerm CLK] $sink_pin clk $nets] was now
-    puts [format "Hang: %s %.1f -> %.1f ps from the mean" [$inst getName] $was $now]
+# ----------------------------------------------------------------------------
+# SRAM branches
+# ----------------------------------------------------------------------------
+
+# The SRAM gates lie along the whole north row, and each gate with its SRAM
+# pin adds about 60 ps. Hung on the tree one by one, ten of them crowded onto
+# one net, whose leaves then came last of the whole tree. Each half of the
+# row now gets a spine buffer for its six gates. A feed buffer next to the
+# driver of a tree net drives the spine, so the tree sees one pin, and the
+# net is the one that brings the half's SRAMs nearest the mean.
+proc place_at {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Largest distance of the SRAM pins from the mean of clk at both corners
+proc sram_miss {pins} {
+    upvar hang_means means hang_corners corners
+    set miss 0.0
+    foreach corner $corners {
+        foreach pin $pins {
+            set miss [expr {max($miss, abs([rise_arrival $pin $corner] - [dict get $means clk $corner]))}]
+        }
+    }
+    return $miss
+}
+
+proc feed_from {feed net} {
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    place_at $feed $x $y
+    estimate_parasitics -placement
+}
+
+set spine_master [[ord::get_db] findMaster $::env(SRAM_SPINE_CELL)]
+set die_middle   [expr {([$die xMin] + [$die xMax]) / 2}]
+set feed_window  $::env(SRAM_FEED_WINDOW)
+set feed_cells   $::env(SRAM_FEED_CELLS)
+
+foreach side {west east} {
+    set gates {}
+    set pins  {}
+    foreach entry $sram_gates {
+        lassign $entry inst gate net_name
+        lassign [iterm_centre [$gate findITerm CLK]] x y
+        if {($x < $die_middle) == ($side eq "west")} {
+            lappend gates $gate
+            lappend pins [sta_pin [$inst findITerm clk]]
+        }
+    }
+    if {![llength $gates]} {
+        error "no SRAM gate lies in the $side half"
+    }
+
+    # Spine at the centre of its gates
+    set tree_net  [[[lindex $gates 0] findITerm CLK] getNet]
+    set source    [net_source $tree_net]
+    set spine     [odb::dbInst_create $block $spine_master sram_spine_$side]
+    set feed      [odb::dbInst_create $block $spine_master sram_feed_$side]
+    set spine_net [odb::dbNet_create $block sram_clock_$side]
+    set feed_net  [odb::dbNet_create $block sram_feed_clock_$side]
+    $spine_net setSigType CLOCK
+    $feed_net setSigType CLOCK
+    [$spine findITerm Y] connect $spine_net
+    [$spine findITerm A] connect $feed_net
+    [$feed findITerm Y] connect $feed_net
+    [$feed findITerm A] connect $tree_net
+
+    set sum_x 0
+    set sum_y 0
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        lassign [iterm_centre $clock_pin] x y
+        incr sum_x $x
+        incr sum_y $y
+        $clock_pin disconnect
+        $clock_pin connect $spine_net
+    }
+    place_at $spine [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+
+    # Branch delay from the first net, then every net of the same source
+    # whose arrival puts the SRAMs within the window of the mean
+    feed_from $feed $tree_net
+    set branch {}
+    foreach corner $hang_corners {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [rise_arrival $pin $corner]}]
+        }
+        dict set branch $corner [expr {$total / [llength $pins] - [dict get [net_arrival $tree_net $corner] $corner]}]
+    }
+
+    set best_net  $tree_net
+    set best_cell [$spine_master getName]
+    set best_miss [sram_miss $pins]
+    set tried 0
+    foreach entry $nets {
+        lassign $entry net net_from places
+        if {$net eq $tree_net || $net_from ne $source} {
+            continue
+        }
+        set arrival [net_arrival $net $hang_corners]
+        set near 1
+        foreach corner $hang_corners {
+            set time [expr {[dict get $arrival $corner] + [dict get $branch $corner]}]
+            if {abs($time - [dict get $hang_means clk $corner]) > $feed_window} {
+                set near 0
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        feed_from $feed $net
+        incr tried
+        foreach cell $feed_cells {
+            $feed swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss [sram_miss $pins]
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set best_net  $net
+                set best_cell $cell
+            }
+        }
+        $feed swapMaster $spine_master
+    }
+    $feed swapMaster [[ord::get_db] findMaster $best_cell]
+    feed_from $feed $best_net
+    set_dont_touch [get_cells [list sram_spine_$side sram_feed_$side]]
+    puts [format "SRAM branch %s: %d gates, fed by %s from %s (%d nets tried), SRAMs within %.1f ps of the mean" \
+              $side [llength $gates] $best_cell [$best_net getName] $tried $best_miss]
 }
 
 # Registers on port paths that lie far from the mean

@@ -8,8 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-set trunk_cell $::env(CLOCK_TRUNK_CELL)
-set tree_cell  $::env(CLOCK_TREE_CELL)
+set tree_cell $::env(CLOCK_TREE_CELL)
 
 # Clock wires are routed on M5 and above, far below the platform's
 # 51 ohm/um estimate.
@@ -83,7 +82,7 @@ for {set stage 1} {$stage <= $clk_stages} {incr stage} {
     lappend clk_points [list [expr {$share * $die_width / 2}] \
                             [expr {$clk_y + $share * ($die_height / 2 - $clk_y)}]]
 }
-build_trunk clk $trunk_cell $clk_points
+build_trunk clk $::env(CLK_TRUNK_CELL) $clk_points
 
 # reg_clk enters on the south edge. Its tree is small, so a chain of
 # buffers by the pin brings its insertion delay into the window of clk.
@@ -93,7 +92,7 @@ set reg_points {}
 for {set stage 0} {$stage < $::env(REG_CLK_TRUNK_STAGES)} {incr stage} {
     lappend reg_points [list $reg_x [expr {$core_bottom + 1.0 + 2.0 * $stage}]]
 }
-build_trunk reg_clk $trunk_cell $reg_points
+build_trunk reg_clk $::env(REG_CLK_TRUNK_CELL) $reg_points
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -104,6 +103,23 @@ build_trunk reg_clk $trunk_cell $reg_points
 # stay as built.
 clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -apply_ndr none \
     {*}$::env(CLOCK_TREE_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Root buffers
+# ----------------------------------------------------------------------------
+
+# The builder's buffer next to each clock pin sees the slew that the
+# integrating design delivers. An SLVT cell there changes its delay about a
+# third as much with that slew as the tree cell does.
+set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
+foreach port {clk reg_clk} {
+    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { $iterm getInst }]
+    if {[llength $loads] != 1} {
+        error "$port drives [llength $loads] cells, not one root buffer"
+    }
+    [lindex $loads 0] swapMaster $root_master
+    puts "Root: $port drives [[lindex $loads 0] getName] ($::env(CLOCK_ROOT_CELL))"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
