@@ -19,12 +19,14 @@ ANY = r"."
 
 # Class, instance name, master. Names come from the step that inserted the
 # cell, such as the tree builder (clkbuf_*), flow/cts_tree.tcl (clk_trunk_*),
+# flow/cts_hang.tcl (sram_spine_*, sram_feed_*),
 # timing repair (remap* is logic rebuilt for setup) and flow/scan_stitch.tcl
 # (scan_*_buffer). A tie cell is named after the load it was split off for,
 # so only its master identifies it.
 RULES = [
     ("clock tree", r"^(clkbuf_|clkload)", BUFFER),
     ("clock tree", r"^(reg_)?clk_trunk_\d+$", BUFFER),
+    ("clock tree", r"^sram_(spine|feed)_(west|east)$", BUFFER),
     ("hold buffers", r"^hold\d+$", BUFFER),
     ("setup repair, buffers", r"^(rebuffer|split)\d+$", BUFFER),
     ("setup repair, logic", r"^remap\d+$", r"^(?!TIE|TAPCELL|FILLER|DECAP)"),
