@@ -9,7 +9,7 @@ VIEW_CORNERS  = ss tt ff
 # Upper end of the clock slew range at the clk and reg_clk pins (ps)
 CLOCK_SLEW_MAX = 50
 
-.PHONY: views check-arcs check-pins
+.PHONY: views check-arcs check-pins check-insertion
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -101,3 +101,9 @@ check-arcs: $(VIEW_FILES) $(VIEWS_DIR)/dfdiv_views.sdc
 
 check-pins: $(VIEWS_DIR)/dfdiv.lef
 	python3 scripts/check_pins.py $< --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --rtl rtl/dfdiv.sv
+
+# Earliest and latest clock arrival of each model at clock slews of 10 ps,
+# 40 ps and the top of the range, with SS held to the guarded window
+check-insertion: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dfdiv_$(corner).lib)
+	python3 scripts/check_insertion.py --judge ss --window 305 375 --slews 10 40 $(CLOCK_SLEW_MAX) \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(VIEWS_DIR)/dfdiv_$(corner).lib)

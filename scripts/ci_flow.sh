@@ -58,8 +58,9 @@ make check-clocks || status=1
 # ----------------------------------------------------------------------------
 
 # LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC from the final layout;
-# every Liberty arc against flat timing, and the pins of the LEF.
-make THREADS="$THREADS" CPUS="$CPUS" views check-arcs check-pins || status=1
+# every Liberty arc against flat timing, the pins of the LEF, and the
+# models' clock insertion over the slew range.
+make THREADS="$THREADS" CPUS="$CPUS" views check-arcs check-pins check-insertion || status=1
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
