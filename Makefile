@@ -40,7 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 endef
 
 .PHONY: all synth floorplan place cts route eco final signoff check-floorplan check-cells check-clocks \
-        report-paths report-cells \
+        report-paths report-cells report-clock-loads \
         check-tools widths clean FORCE
 all: final
 
@@ -233,6 +233,15 @@ report-paths: $(FINAL_DIR)/dfdiv_final.def
 	    PATHS_CORNER=$$corner > /dev/null || { tail -3 $(FINAL_DIR)/logs/worst_paths_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/path_classes.py $(FINAL_DIR)/reports/worst_setup_slow.txt $(FINAL_DIR)/reports/worst_hold_fast.txt
+
+# Clock buffers on the final layout that drive less than the smallest load
+# of their delay table, where the timer extrapolates
+report-clock-loads: $(FINAL_DIR)/dfdiv_final.def
+	$(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=clock_loads \
+	  RUN_SCRIPT=$(abspath scripts/clock_loads.tcl) CHECK_DEF=$(abspath $<) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) CLOCK_LOADS=$(abspath $(FINAL_DIR)/reports/clock_loads.txt) \
+	  > /dev/null || { tail -3 $(FINAL_DIR)/logs/clock_loads.log; exit 1; }
+	python3 scripts/clock_loads.py $(FINAL_DIR)/reports/clock_loads.txt --liberty $(SYNTH_LIBS)
 
 # Cells that the layout added to the synthesized netlist, by class
 report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
