@@ -421,16 +421,19 @@ drop was 5.48 % on VSS, because no VSS strap on M8 crossed the SRAM row. At
 Clock structure
 =================
 
-``clk`` enters at mid-height on the west edge. An SLVT root buffer next to
-the pin drives a trunk of four BUFx24 stages to the centre of the die, where a
-balanced tree starts. The root's delay changes by about 6 ps over the slew
-range, against about 15 ps for the tree's BUFx12. Clock gates are placed next
-to their register groups. The SRAM gates lie along the SRAM row, and each half
-of the row has a spine buffer that drives its six gates. A feed buffer next to
-a tree buffer drives each spine, from the tree net that brings those SRAMs
-nearest the mean arrival of the registers. ``reg_clk`` enters on the south
-edge and drives a small tree in the south strip, behind its own SLVT root and
-five stacked buffers that bring it into the same window.
+``clk`` enters at mid-height on the west edge. An SLVT root buffer (BUFx3)
+next to the pin drives a trunk of four stages to the centre of the die, where
+a balanced tree starts. The root's delay changes by about 6 ps over the slew
+range, against about 15 ps for an RVT BUFx12. The first three stages drive
+only a wire and the next stage and are small buffers, each loaded at least to
+the first point of its delay table. The last, a BUFx24, drives the tree.
+Clock gates are placed next to their register groups. The SRAM gates lie
+along the SRAM row, and each half of the row has a spine buffer that drives
+its six gates. A feed buffer next to a tree buffer drives each spine, from the
+tree net that brings those SRAMs nearest the mean arrival of the registers.
+``reg_clk`` enters on the south edge and drives a small tree in the south
+strip, behind its own SLVT root and four buffers 13 um apart that bring it into
+the same window.
 
 The clock trees must meet the targets below.
 
@@ -444,9 +447,10 @@ Port register from the mean arrival       slow and fast   30 ps at most
 ========================================  ==============  ==================
 
 The trees are built to 305 ps to 375 ps, so that 5 ps are left at each end of
-the window. The earliest sink is read at its early arrival and the latest at
-its late arrival, without derates, as the Liberty models give them. A clock
-gate's own pin lies ahead of its registers and is not a sink.
+the window. The window applies to the rising edge, at which every register
+and SRAM captures. The earliest sink is read at its early arrival and the
+latest at its late arrival, without derates, as the Liberty models give them.
+A clock gate's own pin lies ahead of its registers and is not a sink.
 
 The insertion window applies to both clocks, because the core tree is balanced
 to it. The port registers are those of the issue, ``kill``, ``issue_ready``,

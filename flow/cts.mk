@@ -20,15 +20,18 @@ export CLOCK_SDC              = $(PROJECT_DIR)/constraints/dfdiv_func.sdc
 # ----------------------------------------------------------------------------
 
 # The root next to each clock pin is an SLVT cell, whose delay moves least
-# with the clock slew that the integrating design delivers there. Four
-# BUFx24 stages on the clk trunk and five stacked BUFx12 stages on the
-# reg_clk trunk set the insertion delay in the middle of its window.
-export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_SL
+# with the clock slew that the integrating design delivers there. A trunk
+# stage drives only a wire and the next stage, so each is a small buffer
+# whose delay table reaches down to that load, and the last clk stage,
+# which drives the tree, is a BUFx24. The reg_clk stages stand apart for the
+# same reason. Both trunks set the insertion delay near the middle of its
+# window.
 export CLOCK_TREE_CELL        = BUFx12_ASAP7_75t_R
-export CLK_TRUNK_CELL         = BUFx24_ASAP7_75t_R
-export CLK_TRUNK_STAGES       = 4
-export REG_CLK_TRUNK_CELL     = BUFx12_ASAP7_75t_R
-export REG_CLK_TRUNK_STAGES   = 5
+export CLK_ROOT_CELL          = BUFx3_ASAP7_75t_SL
+export CLK_TRUNK_CELLS        = BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export REG_CLK_ROOT_CELL      = BUFx3_ASAP7_75t_SL
+export REG_CLK_TRUNK_CELLS    = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export REG_CLK_TRUNK_PITCH    = 13.0
 
 # ----------------------------------------------------------------------------
 # SRAM clock gates

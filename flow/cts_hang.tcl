@@ -62,7 +62,7 @@ foreach clock {clk reg_clk} {
         set count 0
         foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_macro]} {
+            if {[get_property $cell is_memory]} {
                 continue
             }
             set time [rise_arrival $pin $corner]
@@ -319,7 +319,7 @@ set moved 0
 foreach clock {clk reg_clk} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
+        if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_memory]} {
             continue
         }
         set far 0

@@ -47,12 +47,12 @@ foreach inst [$block getInsts] {
 # Buffers placed by hand along a line from a pin, each one taking over all
 # loads of the net before it. Returns the net after the last buffer. They
 # stand off the site grid until the flow's legalization after the tree.
-proc build_trunk {port cell points} {
+proc build_trunk {port cells points} {
     set block [ord::get_db_block]
     set net   [[$block findBTerm $port] getNet]
     set stage   0
     set buffers {}
-    foreach point $points {
+    foreach point $points cell $cells {
         set buffer [insert_buffer -net [$net getName] -buffer_cell $cell \
                         -location $point -buffer_name ${port}_trunk_$stage -net_name ${port}_trunk_$stage]
         set inst [$block findInst [get_full_name $buffer]]
@@ -75,24 +75,24 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 # starts. Its stages stand evenly along it and set the insertion delay.
 set clk_pin    [[$block findBTerm clk] getBBox]
 set clk_y      [expr {double([$clk_pin yMin] + [$clk_pin yMax]) / 2 / $dbu}]
-set clk_stages $::env(CLK_TRUNK_STAGES)
+set clk_stages [llength $::env(CLK_TRUNK_CELLS)]
 set clk_points {}
 for {set stage 1} {$stage <= $clk_stages} {incr stage} {
     set share [expr {double($stage) / $clk_stages}]
     lappend clk_points [list [expr {$share * $die_width / 2}] \
                             [expr {$clk_y + $share * ($die_height / 2 - $clk_y)}]]
 }
-build_trunk clk $::env(CLK_TRUNK_CELL) $clk_points
+build_trunk clk $::env(CLK_TRUNK_CELLS) $clk_points
 
 # reg_clk enters on the south edge. Its tree is small, so a chain of
 # buffers by the pin brings its insertion delay into the window of clk.
 set reg_pin    [[$block findBTerm reg_clk] getBBox]
 set reg_x      [expr {double([$reg_pin xMin] + [$reg_pin xMax]) / 2 / $dbu}]
 set reg_points {}
-for {set stage 0} {$stage < $::env(REG_CLK_TRUNK_STAGES)} {incr stage} {
-    lappend reg_points [list $reg_x [expr {$core_bottom + 1.0 + 2.0 * $stage}]]
+for {set stage 0} {$stage < [llength $::env(REG_CLK_TRUNK_CELLS)]} {incr stage} {
+    lappend reg_points [list $reg_x [expr {$core_bottom + $::env(REG_CLK_TRUNK_PITCH) * ($stage + 1)}]]
 }
-build_trunk reg_clk $::env(REG_CLK_TRUNK_CELL) $reg_points
+build_trunk reg_clk $::env(REG_CLK_TRUNK_CELLS) $reg_points
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -111,14 +111,14 @@ clock_tree_synthesis -buf_list $tree_cell -root_buf $tree_cell -apply_ndr none \
 # The builder's buffer next to each clock pin sees the slew that the
 # integrating design delivers. An SLVT cell there changes its delay about a
 # third as much with that slew as the tree cell does.
-set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)]
 foreach port {clk reg_clk} {
+    set cell  $::env([string toupper $port]_ROOT_CELL)
     set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { $iterm getInst }]
     if {[llength $loads] != 1} {
         error "$port drives [llength $loads] cells, not one root buffer"
     }
-    [lindex $loads 0] swapMaster $root_master
-    puts "Root: $port drives [[lindex $loads 0] getName] ($::env(CLOCK_ROOT_CELL))"
+    [lindex $loads 0] swapMaster [[ord::get_db] findMaster $cell]
+    puts "Root: $port drives [[lindex $loads 0] getName] ($cell)"
 }
 
 # ----------------------------------------------------------------------------
