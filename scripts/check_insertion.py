@@ -10,6 +10,7 @@ import sys
 
 CLOCKS = ["clk", "reg_clk"]
 PATHS = [("min_clock_tree_path", "earliest"), ("max_clock_tree_path", "latest")]
+EDGES = ["rise", "fall"]
 
 
 def fail(message):
@@ -59,16 +60,18 @@ def tree_paths(path):
             kind = re.search(r"timing_type : (\w+);", group)
             if not kind or kind.group(1) not in dict(PATHS):
                 continue
-            rise = re.search(r"cell_rise\((\w+)\)\s*\{\s*values\(([^)]*)\)", group)
-            if not rise or rise.group(1) not in templates:
-                fail("%s: %s %s has no rising table with a known template" % (path, clock, kind.group(1)))
-            index, values = templates[rise.group(1)], numbers(rise.group(2))
-            if len(index) != len(values):
-                fail("%s: %s %s has %d values for %d slews" % (path, clock, kind.group(1), len(values), len(index)))
-            found[(clock, kind.group(1))] = (index, values)
+            for edge in EDGES:
+                table = re.search(r"cell_%s\((\w+)\)\s*\{\s*values\(([^)]*)\)" % edge, group)
+                if not table or table.group(1) not in templates:
+                    fail("%s: %s %s has no %s table with a known template" % (path, clock, kind.group(1), edge))
+                index, values = templates[table.group(1)], numbers(table.group(2))
+                if len(index) != len(values):
+                    fail("%s: %s %s has %d values for %d slews" % (path, clock, kind.group(1), len(values), len(index)))
+                found[(clock, kind.group(1), edge)] = (index, values)
         for kind, _ in PATHS:
-            if (clock, kind) not in found:
-                fail("%s: pin %s has no %s" % (path, clock, kind))
+            for edge in EDGES:
+                if (clock, kind, edge) not in found:
+                    fail("%s: pin %s has no %s %s table" % (path, clock, kind, edge))
     return found
 
 
@@ -101,23 +104,25 @@ def main():
     low, high = arguments.window
 
     failed = False
-    rule = "-" * 70
+    rule = "-" * 84
     print(rule)
-    print("%-8s %-6s %10s %12s %12s  %s" % ("Clock", "Corner", "Slew (ps)", "Earliest", "Latest", "Verdict"))
+    print("%-8s %-6s %10s %10s %10s %10s %10s  %s" % ("Clock", "Corner", "Slew (ps)", "Rise min", "Rise max",
+                                                   "Fall min", "Fall max", "Verdict (rise)"))
     print(rule)
     for corner, path in arguments.liberty:
         paths = tree_paths(path)
         for clock in CLOCKS:
             for slew in arguments.slews:
-                earliest = at_slew(*paths[(clock, "min_clock_tree_path")], slew)
-                latest = at_slew(*paths[(clock, "max_clock_tree_path")], slew)
+                times = [at_slew(*paths[(clock, kind, edge)], slew) for edge in EDGES for kind, _ in PATHS]
+                earliest, latest = times[0], times[1]
                 verdict = "reported"
                 if corner == arguments.judge:
                     verdict = "ok" if low <= earliest and latest <= high else "outside %g to %g" % (low, high)
                     failed |= verdict != "ok"
-                print("%-8s %-6s %10g %12.1f %12.1f  %s" % (clock, corner, slew, earliest, latest, verdict))
+                print("%-8s %-6s %10g %10.1f %10.1f %10.1f %10.1f  %s" % (clock, corner, slew, *times, verdict))
     print(rule)
-    print("Rising clock tree paths, read linearly between the models' slew points")
+    print("Clock tree paths, read linearly between the models' slew points. Every register and SRAM")
+    print("captures on the rising edge, which alone is judged; the falling paths are reported.")
     if failed:
         print("INSERTION CHECK FAILED")
         return 1
