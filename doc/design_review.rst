@@ -23,7 +23,8 @@ The plan of the macro was reviewed against the requirements before design work
 began. Each finding was shown with a concrete failing case, and the fix is
 part of the Specification, the Interface or Algorithm. Findings DR-1 to DR-12
 come from the first reading, and R2-1 and R2-2 from a second reading of the
-plan. The table below gives each finding with its severity, its fix or the
+plan. R3-1 to R3-3 come from a reading of the changed clock structure, which
+re-centres the insertion delay over a clock slew range of 10 ps to 50 ps. The table below gives each finding with its severity, its fix or the
 reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -175,13 +176,49 @@ reason for none, and the test or run that covers it.
      - The register-port run of the testbench, with a bridge that holds
        ``reg_req`` high and changes the address after each ``reg_ack``.
 
+   * - R3-1
+     - medium
+     - The falling clock tree paths of the SS model lay outside the window:
+       ``clk`` 394.1 ps to 403.0 ps and ``reg_clk`` up to 381.5 ps at a
+       50 ps slew, against 353.2 ps to 359.5 ps rising. Neither the change
+       nor the Specification said which edge counts, and the insertion check
+       read the rising tables only. A core tree balanced to the later edge
+       would see the macro outside its window.
+     - Every register and SRAM captures on the rising edge, so the window is
+       stated for the rising edge in the Specification and the Integration
+       note, which also gives the falling values. The insertion check lists
+       the falling tables as reported.
+     - ``make check-insertion`` and the Integration note.
+   * - R3-2
+     - low
+     - The first three ``clk`` trunk stages (BUFx24) drove 3.7 fF to 4.5 fF,
+       under the 23.04 fF at which their delay tables start, and the
+       ``reg_clk`` stages and both roots drove under 5.76 fF. The timer
+       extrapolates below the table, so about 20 ps of the insertion rested
+       on extrapolation. Held at their first table points, those stages would
+       put the latest ``clk`` arrival at 380.4 ps at a 50 ps slew.
+     - Trunks and roots are built from cells whose tables reach down to
+       their loads: BUFx3, BUFx3 and BUFx5 before the last BUFx24 on
+       ``clk``, BUFx2 stages 13 um apart on ``reg_clk``, and SLVT BUFx3
+       roots. Some of the tree builder's own BUFx12 still drive less than
+       5.76 fF, and they are listed open.
+     - ``make report-clock-loads`` on the final layout.
+   * - R3-3
+     - low
+     - The clock scripts left registers with ``is_macro`` out of the mean
+       arrival, but the SRAM view has no ``is_macro_cell``, so the twelve SRAM
+       pins entered the mean (under 0.05 ps).
+     - The SRAMs are found by ``is_memory``.
+     - The tree stage and the clock check.
+
 ==============================
 Coverage on the final layout
 ==============================
 
 The table below names, for each finding, the test or run that covers it on
-the final layout of commit ``e3a549c`` and its result. Sign-off checks are
-those of whole run 5, which gave SIGNOFF PASS. Bench runs are named by their
+the final layout and its result. For DR-1 to R2-2 that is the layout of
+commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, and for R3-1 to
+R3-3 the layout of release 1.1 (commit ``0bb4b5a``). Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 
@@ -246,3 +283,16 @@ gate-level check on the synthesized and final netlists of run 5.
        the test command
      - pass; ``reset_overlap`` fails at 3 ns and 2 ns, below the specified
        ``reg_clk`` (listed in the verification record)
+   * - R3-1
+     - ``make check-insertion`` on the views of release 1.1 (rising judged,
+       falling reported); the Integration note, section Clocks
+     - pass; rising ``clk`` 327.1 ps to 361.8 ps and ``reg_clk`` 335.9 ps to
+       356.8 ps at SS over 10 ps to 50 ps; falling up to 394.6 ps, reported
+   * - R3-2
+     - ``make report-clock-loads`` on the final layout of release 1.1
+     - every trunk stage and root within its table; 26 of 328 clock buffers
+       under it, 25 of them the tree builder's BUFx12 and one SRAM feed
+       (listed open)
+   * - R3-3
+     - The tree stage and ``make check-clocks`` of release 1.1
+     - fixed in both scripts; the difference in the mean was not measured

@@ -25,7 +25,7 @@ unmirrored). The issue pins face the register file on the west edge, and the
 result pins face the result bus on the east edge. The macro is delivered as
 GDS, a LEF abstract, Liberty models at the SS, TT and FF corners, the final
 netlist, SPEF and the SDC of each mode, all built by ``make views`` from the
-final layout. The Liberty arcs match routed flat timing within 1.97 ps at each
+final layout. The Liberty arcs match routed flat timing within 1.54 ps at each
 corner (``runs/views.rst``).
 
 The outline is 102.06 um wide and 153.09 um tall (15,624 um2), set at 63 %
@@ -77,33 +77,46 @@ Clocks
 ========
 
 ``clk`` enters at mid-height on the west edge and ``reg_clk`` on the south
-edge. The two clocks are asynchronous to each other. The clock trees inside
-the macro are balanced, and each Liberty model gives its clock pins the
-earliest and the latest arrival at the registers and SRAMs
-(``min_clock_tree_path`` and ``max_clock_tree_path``), so that the core's tree
-can be balanced to the macro. The table below gives the rising-edge values of
-the models at a clock slew of 40 ps, without derates, from the views of the
-final layout.
+edge. The two clocks are asynchronous to each other. Every register and SRAM
+of the macro captures on the rising edge.
 
-=========  ================  ================  ================
-Clock      SS, ps            TT, ps            FF, ps
-=========  ================  ================  ================
-clk        333.3 to 386.9    239.8 to 279.6    181.6 to 216.5
-reg_clk    313.4 to 323.1    228.4 to 234.7    175.7 to 182.0
-=========  ================  ================  ================
+The core's tree must deliver each clock to its pin with a slew of 10 ps to
+50 ps (10 % to 90 %) at SS and FF. The Liberty models give both clock pins a
+``max_transition`` of 50 ps and a capacitance of 0.90 fF (``clk``) and
+0.86 fF (``reg_clk``) at SS. Within that range the macro's registers and SRAMs
+see the rising edge within 305 ps to 375 ps of its arrival at the pin at SS,
+inside the 300 ps to 380 ps window to which the cores' trees are balanced. The core
+should balance its tree to the models' rising clock tree paths at the slew
+that it delivers.
 
-The project's clock check (``make check-clocks``) times the same layout in
-OpenROAD with the driving cell of the SDC, as midpoints of early and late
-arrival. It gives ``clk`` 332.2 ps to 370.0 ps at SS (skew 37.8 ps) and
-172.5 ps to 198.0 ps at FF (skew 25.5 ps), and ``reg_clk`` 307.3 ps to
-310.8 ps at SS (3.5 ps) and 166.0 ps to 168.0 ps at FF (2.0 ps). The port
-registers lie within 10.9 ps of the mean arrival. The model's arrivals at SS
-lie about 16 ps later than the check's, because the model is read at a clock
-slew of 40 ps at the pin and the check uses the SDC's driving cell. With that
-slew and no derate, OpenROAD gives 347.6 ps to 386.8 ps at the registers of
-the same layout, and the latest equals the model's. The window of 300 ps to 380 ps therefore
-holds for a clock that reaches the pin with the slew of a BUFx8 driver, and
-the core should balance to the model at its own slew.
+The models give each clock pin the earliest and the latest arrival at the
+registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``),
+without derates, the earliest at its early and the latest at its late
+arrival. The table below gives the rising values of the views of release 1.1
+(final layout of commit ``0bb4b5a``), read by ``make check-insertion``.
+
+=========  ==========  ================  ================  ================
+Clock      Pin slew    SS, ps            TT, ps            FF, ps
+=========  ==========  ================  ================  ================
+clk        10 ps       327.1 to 355.2    232.6 to 251.7    175.7 to 193.7
+clk        40 ps       332.8 to 360.8    236.8 to 255.8    179.0 to 196.9
+clk        50 ps       333.8 to 361.8    237.5 to 256.6    179.6 to 197.5
+reg_clk    10 ps       335.9 to 350.1    235.3 to 245.8    177.3 to 185.7
+reg_clk    40 ps       341.5 to 355.7    239.5 to 250.0    180.6 to 189.0
+reg_clk    50 ps       342.6 to 356.8    240.2 to 250.7    181.2 to 189.6
+=========  ==========  ================  ================  ================
+
+The falling paths come later, because the RVT buffers of the trees fall
+slower than they rise: at SS and 50 ps ``clk`` falls at 355.2 ps to 394.6 ps
+and ``reg_clk`` at 380.8 ps to 394.0 ps. They matter only for the pulse-width
+checks, which the models carry.
+
+The project's clock check (``make check-clocks``) judges the same layout in
+OpenROAD at 10, 30 and 50 ps and finds ``clk`` at 327.1 ps to 361.8 ps and
+``reg_clk`` at 335.8 ps to 356.8 ps. With the SDC's BUFx8 driving cell and
+midpoints of derated early and late arrival it gives a skew of 12.7 ps at SS
+and 10.7 ps at FF for ``clk`` and 4.2 ps and 4.0 ps for ``reg_clk``, and the
+port registers lie within 6.7 ps of the mean arrival.
 
 ==============
 Port budgets
@@ -113,14 +126,14 @@ The budgets below count from the mean clock arrival at the registers of the
 macro. The external share is the part of the period that the core may use
 outside the macro, for an input from its launching register to the pin and for
 an output from the pin to its capturing register, setup included. The last
-column gives the worst slack of sign-off run 5 against the budget at SS.
+column gives the worst slack of sign-off run 7 against the budget at SS.
 
 =====================================  =========  =========  ==============  ============
 Ports                                  Direction  Clock      External share  Slack at SS
 =====================================  =========  =========  ==============  ============
 ``issue_*`` except ``issue_ready``     in         clk        383 ps          met (a)
 ``kill``                               in         clk        468 ps          met (a)
-``issue_ready``, ``result_*``          out        clk        426 ps          +171.2 ps
+``issue_ready``, ``result_*``          out        clk        426 ps          +170.9 ps
 ``reg_*``                              in and     reg_clk    4 ns            +5.3 ns
                                        out
 All ports in scan shift                in and     10 ns      4 ns            +5.3 ns
@@ -128,9 +141,9 @@ All ports in scan shift                in and     10 ns      4 ns            +5.
 =====================================  =========  =========  ==============  ============
 
 (a) Every input path meets its budget, and the worst setup slack of the mode
-(+26.8 ps) lies inside the macro. At FF the models give the issue inputs a
+(+19.2 ps) lies inside the macro. At FF the models give the issue inputs a
 setup time of about -95 ps and a hold time of about 140 ps at the pin, against
-an insertion delay of about 200 ps, because 820 hold buffers sit behind the
+an insertion delay of about 190 ps, because 801 hold buffers sit behind the
 input ports to meet a minimum input delay of 0 ps.
 
 Each issue and ``kill`` input goes straight into a register at the west edge,
@@ -195,9 +208,9 @@ or while the unit is idle, has no effect.
 Measured figures
 ===================
 
-The figures below were measured on the final layout of commit ``e3a549c`` in
-whole sign-off run 5 (``runs/signoff_final.rst``) and, for the clocks, by
-``make check-clocks``, unless the row names another source.
+The figures below were measured on the final layout of release 1.1 (commit
+``0bb4b5a``) in whole sign-off run 7 (``runs/clock_slew.rst``) and, for the
+clocks, by ``make check-clocks``, unless the row names another source.
 
 ============================================  ====================  ======================
 Figure                                        Target                Measured
@@ -206,20 +219,18 @@ Die outline                                   15,625 um2 at most    102.06 um x 
                                                                     (15,624 um2)
 Synthesized standard cells                    130,000 at most       65,318
 Utilization entering placement                63 %                  63.25 %
-``clk`` insertion delay, slow corner          300 ps to 380 ps      332.2 ps to 370.0 ps
-                                                                    (model: 333.3 ps to
-                                                                    386.9 ps)
-``clk`` skew, slow and fast corners           60 ps at most         37.8 ps and 25.5 ps
-``reg_clk`` insertion delay, slow corner      300 ps to 380 ps      307.3 ps to 310.8 ps
-``reg_clk`` skew, slow and fast corners       60 ps at most         3.5 ps and 2.0 ps
-Port registers from the mean arrival          30 ps at most         10.9 ps (``clk``, slow)
-Setup slack, mode func, slow corner           0 ps or more          +26.8 ps
-Hold slack, every mode and corner             0 ps or more          +10.9 ps (FF)
-Static IR drop                                2 % per rail          VDD 1.26 %, VSS 1.00 %
-Power, workload run at TT                     reported              32.26 mW (estimate)
+``clk`` insertion, SS, slew 10 to 50 ps       300 ps to 380 ps      327.1 ps to 361.8 ps
+``clk`` skew, slow and fast corners           60 ps at most         12.7 ps and 10.7 ps
+``reg_clk`` insertion, SS, slew 10 to 50 ps   300 ps to 380 ps      335.8 ps to 356.8 ps
+``reg_clk`` skew, slow and fast corners       60 ps at most         4.2 ps and 4.0 ps
+Port registers from the mean arrival          30 ps at most         6.7 ps (``clk``, slow)
+Setup slack, mode func, slow corner           0 ps or more          +19.2 ps
+Hold slack, every mode and corner             0 ps or more          +10.3 ps (FF)
+Static IR drop                                2 % per rail          VDD 1.27 %, VSS 1.00 %
+Power, workload run at TT                     reported              32.36 mW (estimate)
 Decimal128 divide latency                     90 cycles at most     70 cycles
 Square-root latency, decimal128               reported              99 cycles
-Liberty arcs against routed flat timing       10 ps at most         1.97 ps worst (FF)
+Liberty arcs against routed flat timing       10 ps at most         1.54 ps worst (FF)
 Matched pin pairs                             one track at most     128 of 128, 0.000 um
 ============================================  ====================  ======================
 
@@ -240,7 +251,10 @@ Not signed off or not checked
   ``USE SIGNAL``.
 - The Liberty models hold the functional mode only. The scan shift mode has
   no model.
-- At a clock slew of 40 ps the latest ``clk`` arrival at SS is 386.9 ps,
-  above the 380 ps window that the clock check meets with the SDC's driving
-  cell (section 3).
+- Some of the tree builder's own BUFx12 and one SRAM feed buffer drive less
+  than the first load point of their delay tables (26 of 328 clock buffers,
+  the least at 23 % of it), so their delays are extrapolated by the timer and
+  in the models alike (``make report-clock-loads``).
+- The falling clock tree paths lie up to 394.6 ps at SS. No register or SRAM
+  captures on the falling edge (section 3).
 - Scan capture is not simulated. Gate-level runs are at zero delay.

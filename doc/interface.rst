@@ -60,7 +60,8 @@ Port                    Dir  Width  Clock    Function
 
 All result outputs hold their values between results and are zero after a core
 reset. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held
-at 0.
+at 0. ``clk`` and ``reg_clk`` accept a slew of 10 ps to 50 ps at the pin
+(Specification, section Clocks and modes).
 
 =========================
 Issue, kill and result

@@ -10,8 +10,8 @@ Release 1.0 and its sign-off from a fresh clone
 1 Run
 =====
 
-Release 1.0 is commit ``4a16212``, tagged ``v1.0``. The repository was cloned
-at that tag into a new folder with an empty build folder, and the commands
+Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
+was checked out in a new folder with an empty build folder, and the commands
 below were run there on 2026-12-20, one after the other.
 
 ::

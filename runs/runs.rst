@@ -39,10 +39,19 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
 10    final        +19.3    0      +11.1    0         0      10,299   design-rule margins and ECO
                                                                       round, register-port change;
                                                                       whole run 5 SIGNOFF PASS
+11    final        +21.8    0      +10.6    0         0      10,271   clock tree E: SLVT root, SRAM
+                                                                      spines, 4 x BUFx24 trunk;
+                                                                      whole run 6 stopped after 17
+                                                                      checks passed
+12    final        +15.3    0      +11.3    0         0      10,234   clock tree F: trunks within
+                                                                      their tables; whole run 7
+                                                                      SIGNOFF PASS
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
 Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are
-recorded in ``signoff_first.rst``, and run 10 in ``signoff_final.rst``. Run 4 gave its setup
+recorded in ``signoff_first.rst``, run 10 in ``signoff_final.rst``, and runs
+11 and 12 in ``clock_slew.rst``. Setup and hold of runs 11 and 12 are those of
+the ECO stage on extracted parasitics, before its rounds. Run 4 gave its setup
 slack after global route, since it went no further.
 
 2 Sign-off timing

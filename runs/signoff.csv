@@ -2,16 +2,16 @@ name,figure,value
 dfdiv,bench_div128_cycles,70
 dfdiv,bench_workload_end_ns,23551
 dfdiv,bench_workload_start_ns,13576
-dfdiv,cell_area_um2,9484.71
+dfdiv,cell_area_um2,9419.63
 dfdiv,core_area_um2,15077.9
 dfdiv,die_area_um2,15624.4
 dfdiv,excepted_endpoints,1204
 dfdiv,exceptions,20
-dfdiv,hold_slack_ns,0.010928
+dfdiv,hold_slack_ns,0.010266
 dfdiv,max_delays_ns,10.851
 dfdiv,period_ns,0.851
-dfdiv,power_mw,32.2611
-dfdiv,setup_slack_ns,0.026792
+dfdiv,power_mw,32.3634
+dfdiv,setup_slack_ns,0.019246
 dfdiv,synth_cells,65318
 dfdiv,timed_endpoints,29294
-dfdiv,wire_length_um,412439
+dfdiv,wire_length_um,408399

@@ -12,9 +12,10 @@ Hand-off views of the final layout
 
 The views were built by ``make views`` from the final layout of
 ``DIGITS_PER_PASS`` = 16 (102.06 um x 153.09 um, 12 SRAMs) in the run of
-2026-12-20 at commit ``e3a549c``. They read only the final stage's database,
-parasitics, netlist and GDS, and the committed scripts and constraints. The
-table below lists what ``build/views`` holds.
+2026-12-20 at commit ``0bb4b5a``, the layout of release 1.1. Those of
+release 1.0 (commit ``e3a549c``) are quoted where they differ. They read only
+the final stage's database, parasitics, netlist and GDS, and the committed
+scripts and constraints. The table below lists what ``build/views`` holds.
 
 =======================  ====================================================
 File                     Contents
@@ -90,26 +91,44 @@ The early one carries ``sdf_cond``, as the header comment of each model says.
 The model writer gives each clock pin its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables, so no group is added afterwards. They hold the
 earliest and the latest arrival at the clock pins of the registers and SRAMs,
-without derates. The table below gives them at a clock slew of 40 ps, in ps.
+without derates, the earliest at its early and the latest at its late
+arrival. ``make views`` sets the ``max_transition`` of both clock pins to
+50 ps, the top of the clock slew range. ``make check-insertion`` reads the
+tables at slews of 10, 40 and 50 ps, linearly between their points, and holds
+the rising ones at SS to 305 ps to 375 ps. The table below gives its rising
+values, in ps.
 
 =========  ======  ======  ======  ======  ======  ======  ======
-Clock      Edge    SS min  SS max  TT min  TT max  FF min  FF max
+Clock      Slew    SS min  SS max  TT min  TT max  FF min  FF max
 =========  ======  ======  ======  ======  ======  ======  ======
-clk        rise    333.3   386.9   239.8   279.6   181.6   216.5
-clk        fall    364.3   423.8   253.4   298.7   187.8   228.1
-reg_clk    rise    313.4   323.1   228.4   234.7   175.7   182.0
-reg_clk    fall    358.5   367.1   248.5   255.3   186.0   192.8
+clk        10      327.1   355.2   232.6   251.7   175.7   193.7
+clk        40      332.8   360.8   236.8   255.8   179.0   196.9
+clk        50      333.8   361.8   237.5   256.6   179.6   197.5
+reg_clk    10      335.9   350.1   235.3   245.8   177.3   185.7
+reg_clk    40      341.5   355.7   239.5   250.0   180.6   189.0
+reg_clk    50      342.6   356.8   240.2   250.7   181.2   189.6
 =========  ======  ======  ======  ======  ======  ======  ======
 
-The 53.6 ps between the earliest and the latest ``clk`` register at SS is
-1.4 times the skew of 37.8 ps that ``make check-clocks`` gives for the same
-layout, as midpoints of early and late arrival in OpenROAD with the driving
-cell of the SDC. The latest arrival differs by 16.9 ps (386.9 ps against
-370.0 ps). The difference is the clock slew at the pin: with the driving
-cells removed, a 40 ps slew on ``clk`` and no derate, OpenROAD gives 347.6 ps
-to 386.8 ps at the register clock pins, and the router 347.5 ps to 386.9 ps.
-The latest equals the model's. The model's minimum of 333.3 ps lies below the
-earliest register and was not traced to its pin.
+The check ended with::
+
+  clk      ss             50      333.8      361.8      355.2      394.6  ok
+  reg_clk  ss             50      342.6      356.8      380.8      394.0  ok
+  INSERTION CHECK PASSED
+
+The falling paths, in the last two columns, come later, because the RVT
+buffers of the trees fall slower than they rise. No register or SRAM
+captures on the falling edge, so they are reported and not judged.
+
+The models of release 1.0 gave ``clk`` 333.3 ps to 386.9 ps and ``reg_clk``
+313.4 ps to 323.1 ps at SS and 40 ps, and the same check failed on them::
+
+  clk      ss             40      333.3      386.9      364.3      423.8  outside 305 to 375
+  reg_clk  ss             10      301.9      311.6      347.2      355.8  outside 305 to 375
+  INSERTION CHECK FAILED
+
+``runs/clock_slew.rst`` traces the 16.9 ps between their latest arrival and
+the clock check of that layout, and their minimum of 333.3 ps, which is the
+early arrival of the earliest register.
 
 4 Arc check
 ===========
@@ -143,21 +162,24 @@ the model less flat timing, in ps.
 =========================  =====  =========  =========  =========
 Arcs                       Count  SS worst   TT worst   FF worst
 =========================  =====  =========  =========  =========
-Setup                      640    -1.93      -1.95      -1.97
-Hold                       612    -0.01      -0.01      -0.01
-Clock to output, late      374    -0.74      +0.47      -0.34
-Clock to output, early     374    -1.06      -0.61      -0.49
-Input to output, late      68     -0.56      -0.31      -0.30
-Input to output, early     68     -0.92      -0.41      -0.29
+Setup                      640    -1.49      -1.51      -1.54
+Hold                       612    -0.01      -0.01      +0.01
+Clock to output, late      374    +1.12      +0.52      +0.51
+Clock to output, early     374    -0.71      -0.55      -0.39
+Input to output, late      68     +0.66      +0.36      +0.36
+Input to output, early     68     -0.68      -0.39      -0.26
 Clock tree, late           4      -0.00      +0.00      +0.00
-Clock tree, early          4      +0.00      -0.00      +0.00
+Clock tree, early          4      -0.00      +0.00      +0.00
 =========================  =====  =========  =========  =========
 
-The worst difference over the three corners is -1.97 ps, at the FF setup of
-``reg_addr[0]`` (model -44.3 ps, flat -42.3 ps). The check closed with::
+The worst difference over the three corners is -1.54 ps, at the FF setup of
+``issue_operand_b[51]`` (model -92.0 ps, flat -90.4 ps). The check closed
+with::
 
-  Worst difference over all corners: -1.97 ps at FF (reg_addr[0] reg_clk setup_rising fall)
+  Worst difference over all corners: -1.54 ps at FF (issue_operand_b[51] clk setup_rising fall)
   ARC CHECK PASSED
+
+The models of release 1.0 agreed within 1.97 ps.
 
 OpenROAD served as the timer once, through ``ARCS_TIMER``, for the TT model
 of the layout before (commit ``6069260``). Its checks took about 40 minutes,
@@ -237,7 +259,8 @@ table was read at one point only. The shift mode has no model.
 
 The excerpts below show the clock pin and one arc of each kind in each model.
 Only the rise tables are shown, and of each table the row at a clock or input
-slew of 40 ps. The first group of ``result_data[0]`` is the early one.
+slew of 40 ps. The first group of ``result_data[0]`` is the early one. They
+were printed by ``scripts/liberty_excerpt.py`` from the models of release 1.1.
 
 SS::
 
@@ -246,20 +269,6 @@ SS::
       pin("clk") {
         direction : input;
         clock : true;
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : min_clock_tree_path;
-          cell_rise(template_2) {
-   values("318.3,320.07,321.84,325.5,333.28,346.86,366.07,392.61");
-          }
-        }
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : max_clock_tree_path;
-          cell_rise(template_2) {
-   values("371.89,373.66,375.44,379.1,386.87,400.43,419.65,446.21");
-          }
-        }
       }
       pin("issue_operand_a[0]") {
         direction : input;
@@ -267,14 +276,14 @@ SS::
           related_pin : "clk";
           timing_type : hold_rising;
           rise_constraint(template_104) {
-   values(... "252.44,250.64,248.85,245.42,238.75,228.45,214.02,194.35" ...);  /* 40 ps, row 5 of 8 */
+   values(... "256.57,254.78,252.98,249.55,242.86,232.58,218.13,198.34" ...);  /* 40 ps, row 5 of 8 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : setup_rising;
           rise_constraint(template_104) {
-   values(... "-169.68,-167.69,-165.7,-161.92,-154.56,-143.19,-127.25,-105.46" ...);  /* 40 ps, row 5 of 8 */
+   values(... "-172.44,-170.46,-168.48,-164.69,-157.31,-145.95,-129.98,-108.05" ...);  /* 40 ps, row 5 of 8 */
           }
         }
       }
@@ -284,15 +293,15 @@ SS::
           related_pin : "clk";
           timing_type : rising_edge;
           sdf_cond : "1'b1";
-          cell_rise(template_676) {
-   values(... "485.43,520.68,576.21,686.06" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_664) {
+   values(... "475.83,509.91,565.2,674.59" ...);  /* 40 ps, row 3 of 6 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : rising_edge;
-          cell_rise(template_676) {
-   values(... "504.52,539.78,595.3,705.15" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_664) {
+   values(... "497.25,531.33,586.63,696.01" ...);  /* 40 ps, row 3 of 6 */
           }
         }
       }
@@ -302,8 +311,8 @@ SS::
           related_pin : "reg_rst_n";
           timing_sense : positive_unate;
           timing_type : combinational;
-          cell_rise(template_15) {
-   values(... "598.99,608.57,675.25,750.33,900.45" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_16) {
+   values(... "663.77,683.59,815.32,965.45" ...);  /* 40 ps, row 2 of 5 */
           }
         }
       }
@@ -316,35 +325,21 @@ TT::
       pin("clk") {
         direction : input;
         clock : true;
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : min_clock_tree_path;
-          cell_rise(template_2) {
-   values("226.13,227.8,229.49,233.11,239.84,249.94,263.95,282.14");
-          }
-        }
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : max_clock_tree_path;
-          cell_rise(template_2) {
-   values("265.92,267.6,269.29,272.91,279.63,289.72,303.73,321.93");
-          }
-        }
       }
       pin("issue_operand_a[0]") {
         direction : input;
         timing() {
           related_pin : "clk";
           timing_type : hold_rising;
-          rise_constraint(template_102) {
-   values(... "184.81,183.1,181.39,178.24,172.84,165.44,155.5,142.77" ...);  /* 40 ps, row 5 of 8 */
+          rise_constraint(template_106) {
+   values(... "185.16,183.43,181.71,178.57,173.21,165.75,155.73,142.92" ...);  /* 40 ps, row 5 of 8 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : setup_rising;
-          rise_constraint(template_102) {
-   values(... "-129.49,-127.6,-125.72,-122.24,-116.28,-108.11,-97.11,-82.99" ...);  /* 40 ps, row 5 of 8 */
+          rise_constraint(template_106) {
+   values(... "-129.12,-127.23,-125.33,-121.86,-115.89,-107.66,-96.58,-82.37" ...);  /* 40 ps, row 5 of 8 */
           }
         }
       }
@@ -354,15 +349,15 @@ TT::
           related_pin : "clk";
           timing_type : rising_edge;
           sdf_cond : "1'b1";
-          cell_rise(template_632) {
-   values(... "344.36,367.94,405.44,479.38" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_650) {
+   values(... "334.36,356.98,394.04,467.05" ...);  /* 40 ps, row 3 of 6 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : rising_edge;
-          cell_rise(template_632) {
-   values(... "357.66,381.23,418.73,492.67" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_650) {
+   values(... "349.07,371.68,408.74,481.75" ...);  /* 40 ps, row 3 of 6 */
           }
         }
       }
@@ -372,8 +367,8 @@ TT::
           related_pin : "reg_rst_n";
           timing_sense : positive_unate;
           timing_type : combinational;
-          cell_rise(template_13) {
-   values(... "408.43,414.52,456.25,503.17,596.83" ...);  /* 40 ps, row 2 of 5 */
+          cell_rise(template_16) {
+   values(... "449.86,462.4,544.73,638.4" ...);  /* 40 ps, row 3 of 6 */
           }
         }
       }
@@ -386,20 +381,6 @@ FF::
       pin("clk") {
         direction : input;
         clock : true;
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : min_clock_tree_path;
-          cell_rise(template_2) {
-   values("170.27,171.75,173.25,176.42,181.61,188.69,197.96,209.52");
-          }
-        }
-        timing() {
-          timing_sense : positive_unate;
-          timing_type : max_clock_tree_path;
-          cell_rise(template_2) {
-   values("205.2,206.69,208.19,211.35,216.53,223.62,232.89,244.44");
-          }
-        }
       }
       pin("issue_operand_a[0]") {
         direction : input;
@@ -407,14 +388,14 @@ FF::
           related_pin : "clk";
           timing_type : hold_rising;
           rise_constraint(template_109) {
-   values(... "146.37,144.9,143.43,140.74,137.04,132.15,125.89,118.67" ...);  /* 40 ps, row 5 of 8 */
+   values(... "145.94,144.47,143.01,140.32,136.62,131.75,125.49,118.24" ...);  /* 40 ps, row 5 of 8 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : setup_rising;
           rise_constraint(template_109) {
-   values(... "-101.32,-99.69,-98.08,-95.12,-91.02,-85.61,-78.69,-70.68" ...);  /* 40 ps, row 5 of 8 */
+   values(... "-100.12,-98.49,-96.87,-93.91,-89.82,-84.44,-77.5,-69.44" ...);  /* 40 ps, row 5 of 8 */
           }
         }
       }
@@ -424,15 +405,15 @@ FF::
           related_pin : "clk";
           timing_type : rising_edge;
           sdf_cond : "1'b1";
-          cell_rise(template_614) {
-   values(... "261.68,280.09,309.71,368.26" ...);  /* 40 ps, row 3 of 6 */
+          cell_rise(template_618) {
+   values(... "253.21,270.69,299.58,356.57" ...);  /* 40 ps, row 3 of 6 */
           }
         }
         timing() {
           related_pin : "clk";
           timing_type : rising_edge;
-          cell_rise(template_614) {
-   values(... "271.25,289.66,319.29,377.84" ...);  /* 40 ps, row 3 of 6 */
+          cell_rise(template_618) {
+   values(... "264.1,281.58,310.48,367.47" ...);  /* 40 ps, row 3 of 6 */
           }
         }
       }
@@ -442,8 +423,8 @@ FF::
           related_pin : "reg_rst_n";
           timing_sense : positive_unate;
           timing_type : combinational;
-          cell_rise(template_15) {
-   values(... "296.87,301.14,313.62,361.27,424.61" ...);  /* 40 ps, row 3 of 6 */
+          cell_rise(template_17) {
+   values(... "326.12,330.49,358.91,390.61,453.95" ...);  /* 40 ps, row 3 of 6 */
           }
         }
       }

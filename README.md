@@ -19,42 +19,46 @@ on the west edge and the result pins on the east edge. Synthesis flattens the
 design, so most gates take the unit of their netlist neighbours
 (`scripts/layout_picture.py`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `4a16212`, tagged `v1.0`. `make signoff` from a fresh
-clone of it with an empty build folder gave SIGNOFF PASS (29 checks passed, 5
-not applicable) with the figures of run 5, and `make views check-arcs
-check-pins` passed there (`runs/release.rst`). What is closed and open in it
-is listed under Status.
+Each release is a commit, and `git checkout COMMIT && make signoff` rebuilds
+it from an empty build folder and signs it off. What is closed and open in
+the latest release is listed under Status.
+
+| Release | Commit | Change | Fresh-clone `make signoff` |
+|---|---|---|---|
+| 1.1 | this commit | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | not yet run |
+| 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable |
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. Sign-off figures come from whole run 5 (`runs/signoff_final.rst`),
-SIGNOFF PASS, on the final layout of commit `e3a549c`. The layout has not
-changed since: later commits touch only the bench, the documents, the checks
-and the run records.
+figures of release 1.1. Sign-off figures come from whole run 7
+(`runs/clock_slew.rst`), SIGNOFF PASS, on the final layout of commit
+`0bb4b5a`; later commits touch only the checks, the documents and the run
+records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, mode func | 851 ps at SS, 0.63 V, 100 C | +26.8 ps worst slack (SS); TNS 0 | run 5, slack |
-| Hold, every mode | 0 ps or more at SS, TT, FF | +10.9 ps worst slack (FF) | run 5, slack |
-| Slew and capacitance | Liberty limits at every corner | 0 pins over; worst slew 267.4 ps of 320 ps (SS) | run 5, electrical |
-| Decimal128 divide latency | at most 90 cycles | 70 cycles | run 5, goals |
+| Setup, mode func | 851 ps at SS, 0.63 V, 100 C | +19.2 ps worst slack (SS); TNS 0 | run 7, slack |
+| Hold, every mode | 0 ps or more at SS, TT, FF | +10.3 ps worst slack (FF) | run 7, slack |
+| Slew and capacitance | Liberty limits at every corner | 0 pins over; worst slew 277.4 ps of 320 ps (SS) | run 7, electrical |
+| Decimal128 divide latency | at most 90 cycles | 70 cycles | run 7, goals |
 | Decimal128 square-root latency | reported | 99 cycles | bench, random run |
-| Synthesized cells | at most 130,000 | 65,318 (65,196 without buffers and ties), 12 SRAMs | run 5, size |
+| Synthesized cells | at most 130,000 | 65,318 (65,196 without buffers and ties), 12 SRAMs | run 7, size |
 | Array width | 4 to 16 digits per pass | 16 (nearest 80,000 cells) | `runs/synth_widths.rst` |
-| Die area | at most 15,625 um2 | 15,624 um2 (102.06 x 153.09 um) | run 5, goals |
+| Die area | at most 15,625 um2 | 15,624 um2 (102.06 x 153.09 um) | run 7, goals |
 | Outline | height 1.5 x width, 63% utilization | 1.50, 63.25% entering placement, 68% final | `make check-floorplan` |
 | Operand-A / result pin alignment | one track for every bit | 128 of 128 at 0.000 um | `make check-pins` on the LEF |
-| Clock insertion delay | 300 to 380 ps at SS | clk 332.2 to 370.0 ps, reg_clk 307.3 to 310.8 ps; Liberty clk 333.3 to 386.9 ps at a 40 ps clock slew (see Open) | `make check-clocks`, `make views` |
-| Clock skew | within 60 ps at SS and FF | clk 37.8 / 25.5 ps, reg_clk 3.5 / 2.0 ps | `make check-clocks` |
-| Port registers | within 30 ps of the mean | 10.9 ps (own check), 9.1 ps (sign-off) | `make check-clocks`, run 5 |
-| SLVT share | at most 32% of cells | 29.3% synthesized, 26.9% placed, 26.1% final | `make check-cells` |
-| Static IR drop | 2% per rail, SRAMs at 1.5 mW | VDD 1.26%, VSS 1.00% | run 5, ir |
-| Power | reported | 32.26 mW at TT in the workload run (estimate: typical-only SRAM view) | run 5, power |
-| Liberty arcs against flat timing | within 10 ps at SS, TT, FF | worst 1.93 / 1.95 / 1.97 ps | `make check-arcs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | run 5 |
+| Clock insertion delay | 300 to 380 ps at SS for a pin slew of 10 to 50 ps (built to 305 to 375 ps) | clk 327.1 to 361.8 ps, reg_clk 335.8 to 356.8 ps (rising edge, no derate) | `make check-clocks` |
+| Clock insertion in the models | as above | SS clk 327.1 to 361.8 ps, reg_clk 335.9 to 356.8 ps at 10, 40 and 50 ps | `make check-insertion` |
+| Clock skew | within 60 ps at SS and FF | clk 12.7 / 10.7 ps, reg_clk 4.2 / 4.0 ps | `make check-clocks` |
+| Port registers | within 30 ps of the mean | 6.7 ps (own check), 5.3 ps (sign-off) | `make check-clocks`, run 7 |
+| SLVT share | at most 32% of cells | 29.3% synthesized, 26.9% placed | `make check-cells` |
+| Static IR drop | 2% per rail, SRAMs at 1.5 mW | VDD 1.27%, VSS 1.00% | run 7, ir |
+| Power | reported | 32.36 mW at TT in the workload run (estimate: typical-only SRAM view) | run 7, power |
+| Liberty arcs against flat timing | within 10 ps at SS, TT, FF | worst 1.49 / 1.51 / 1.54 ps | `make check-arcs` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | run 7 |
 
 The figures that the sign-off command records are in `runs/signoff.csv`.
 
@@ -62,18 +66,22 @@ The figures that the sign-off command records are in `runs/signoff.csv`.
 
 The RTL is frozen at commit `7871267`, which changed the register port after
 the test-mode run with a 2 ns `reg_clk` failed (a stale acknowledge after a
-register-domain reset). `signoff/pending` is empty.
+register-domain reset). Release 1.1 changed the layout from the clock tree
+stage on. `signoff/pending` is empty.
 
 Closed: the specification, interface and algorithm documents and the review
 table, with the run that covers each finding on the final layout; the
 reference model; the RTL at 16 digits per pass; the testbench (ten runs,
 passing on the RTL and on the synthesized and final netlists); coverage and
-mutants; constraints for both modes; synthesis, floorplan, scan (12 chains,
-shift simulation passing), clock trees, routing with a design-rule and timing
-ECO, GDS; the clock, floorplan, cell-share, scan-shift and four-state reset
-checks; equivalence of the routed netlist with the RTL; whole sign-off run 5
-with SIGNOFF PASS; the hand-off views (GDS, LEF abstract, Liberty at SS, TT
-and FF, netlist, SPEF, SDC) with the arc and pin checks.
+mutants; constraints for both modes; synthesis, floorplan, scan (12 chains),
+clock trees, routing with a design-rule and timing ECO, GDS; the clock
+insertion window over a clock slew of 10 to 50 ps at the pins, in the layout
+and in the models; the clock, floorplan, cell-share and insertion checks; the
+scan shift simulation (SCAN PASS, 12 chains) and the four-state reset check
+(XCHECK PASS) on the final netlist;
+equivalence of the routed netlist with the RTL; whole sign-off run 7 with
+SIGNOFF PASS; the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF, SDC) with the arc and pin checks.
 
 Open:
 
@@ -86,16 +94,15 @@ Open:
   5.1 ns. The run `reset_overlap` shows it at 3 ns and 2 ns and passes at the
   specified 10 ns; the Interface states the bound, and a complete fix is
   open.
-- At a clock slew of 40 ps at the pin, the latest `clk` arrival at SS is
-  386.9 ps, above the 380 ps window, which the clock check meets (370.0 ps)
-  with the SDC's driving cell on `clk`. Both timers agree at equal
-  conditions (OpenROAD gives 386.8 ps with the model's 40 ps slew and no
-  derate), so the window holds only for a sharp clock at the pin. The models
-  cover the functional mode only, and the LEF abstract carries no antenna
-  values.
+- 25 of the tree builder's own BUFx12 and one SRAM feed buffer drive less
+  than the first load point of their delay tables, so the timer and the
+  models extrapolate their delays (`make report-clock-loads`). The falling
+  clock tree paths reach 394.6 ps at SS; only the rising edge captures.
+- The models cover the functional mode only, and the LEF abstract carries no
+  antenna values.
 - Scan capture is not simulated, and gate-level runs are at zero delay.
-- DRC ran on three draws of 36 of the die's 176 windows, and ASAP7 has no LVS
-  deck (the GDS was traced to the cells' pins). Figures that rest on the
+- DRC ran on sampled windows (36 of the die's 176 in run 7), and ASAP7 has no
+  LVS deck (the GDS was traced to the cells' pins). Figures that rest on the
   typical-only SRAM view (paths through the SRAMs, power, IR drop) are
   estimates.
 
@@ -130,7 +137,9 @@ and `final`; each reruns only when the content of its inputs changes.
 project's own checks. `make views` writes the hand-off views of the final
 layout to `build/views/`, and `make check-arcs` and `make check-pins` check
 them. `make report-paths` and `make report-cells` give the worst paths and
-the cells that the layout inserted. `make scan-sim` and `make xcheck` run the scan shift and
+the cells that the layout inserted, and `make check-insertion` and
+`make report-clock-loads` the models' clock insertion over the slew range and
+the clock buffers loaded under their delay tables. `make scan-sim` and `make xcheck` run the scan shift and
 four-state reset simulations of a netlist. Outputs go to `build/`, a local
 folder outside the repository.
 
