@@ -40,7 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 endef
 
 .PHONY: all synth floorplan place cts route eco final signoff check-floorplan check-cells check-clocks \
-        report-paths report-cells report-clock-loads \
+        report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
 
@@ -242,6 +242,16 @@ report-clock-loads: $(FINAL_DIR)/dfdiv_final.def
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) CLOCK_LOADS=$(abspath $(FINAL_DIR)/reports/clock_loads.txt) \
 	  > /dev/null || { tail -3 $(FINAL_DIR)/logs/clock_loads.log; exit 1; }
 	python3 scripts/clock_loads.py $(FINAL_DIR)/reports/clock_loads.txt --liberty $(SYNTH_LIBS)
+
+# Clock path of one register on the final layout, e.g.
+# TRACE_PIN='u_seed.data_select[11]*/CLK' TRACE_SLEW=40; without TRACE_SLEW
+# the SDC's driving cell stays on the clock ports. A pattern stands in for
+# the dollar sign of the flop names, which the shell would expand.
+report-clock-trace: $(FINAL_DIR)/dfdiv_final.def
+	$(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=clock_trace \
+	  RUN_SCRIPT=$(abspath scripts/clock_trace.tcl) CHECK_DEF=$(abspath $<) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
+	  TRACE_PIN='$(TRACE_PIN)' TRACE_SLEW='$(TRACE_SLEW)'
 
 # Cells that the layout added to the synthesized netlist, by class
 report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def

@@ -52,14 +52,26 @@ The latest ``clk`` register of release 1.0 was
 ``u_seed.data_select[11]$_DFF_P_``. The clock check gave it 370.0 ps and the
 model 386.9 ps. Both its clock paths were reported in OpenROAD at SS on the
 routed layout and its SPEF, without derates, once with the SDC's BUFx8
-driving cell and once with a 40 ps transition on the port instead. The lines
-below are the late arrivals at the points of the path, in ps.
+driving cell and once with a 40 ps transition on the port instead, by
+``make report-clock-trace TRACE_PIN='u_seed.data_select[11]*/CLK'`` without
+and with ``TRACE_SLEW=40``. Their first lines read::
+
+  Clock ports driven by the SDC's driving cell, no derate
+  (clk ^) r 360.72:378.40 f ---:---
+       1    1.7   13.9    2.0    2.0 ^ clk (in)
+       1    3.9   15.6   31.2   33.2 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_R)
+
+  Clock ports driven at 40 ps, no driving cell, no derate
+  (clk ^) r 369.58:386.81 f ---:---
+       1    1.7   40.0    0.2    0.2 ^ clk (in)
+       1    3.9   15.9   41.3   41.5 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_R)
+
+The table below gives the late arrivals at the points of the path, in ps.
 
 ===========================================  ===========  ===========  ======
 Point                                        BUFx8 cell   40 ps slew   Change
 ===========================================  ===========  ===========  ======
-``clk`` port (slew 13.9 and 40.0 ps)         2.0          0.0          -2.0
-``clkbuf_0_clk/A``, the pin-to-root wire     2.0          0.0          -2.0
+``clk`` port (slew 13.9 and 40.0 ps)         2.0          0.2          -1.8
 ``clkbuf_0_clk/Y``, root BUFx12              33.2         41.5         +8.3
 ``clk_trunk_25649/Y``, end of the trunk      146.2        154.6        +8.4
 ``clkbuf_1_0__f``, first level               206.8        215.2        +8.4
@@ -68,15 +80,16 @@ Point                                        BUFx8 cell   40 ps slew   Change
 Flop clock pin                               378.4        386.8        +8.4
 ===========================================  ===========  ===========  ======
 
-The root buffer takes all of the slew. Its delay rises from 31.2 ps to 41.5 ps
-between the 13.9 ps slew of the BUFx8 cell and 40 ps, and the 2.0 ps of the
-driving cell's own delay drop out. The pin-to-root wire adds no delay (the
-root stands 4.5 um from the pin, 1.7 fF on the port net), and from the root's
+The root buffer takes all of the slew. Its delay rises from 31.2 ps to 41.3 ps
+between the 13.9 ps slew of the BUFx8 cell and 40 ps, and the driving cell's
+own 2.0 ps drop out. The pin-to-root wire adds 0.2 ps at most (the root
+stands 4.5 um from the pin, 1.7 fF on the port net), and from the root's
 output on the two paths are equal, so the clock gates and the first level
 take nothing. That accounts for 8.4 ps. The other 8.5 ps lie between the two
 ways of reading the pin. The clock check takes the midpoint of the derated
-early and late arrival (342.7 ps and 397.3 ps, mean 370.0 ps), the model the
-late arrival without derate (378.4 ps with the driving cell). Early and late
+early and late arrival (360.7 ps times 0.95 and 378.4 ps times 1.05, or
+342.7 ps and 397.3 ps, mean 370.0 ps), the model the late arrival without
+derate (378.4 ps with the driving cell). Early and late
 differ by 17.7 ps at this pin even without derates, because the cell
 libraries give each pin a capacitance range (``rise_capacitance_range``), and
 the early arrival takes its lower end at every stage.
