@@ -22,21 +22,23 @@ design, so most gates take the unit of their netlist neighbours
 ## Releases
 
 Each release is a commit, and `git checkout COMMIT && make signoff` rebuilds
-it from an empty build folder and signs it off. What is closed and open in
-the latest release is listed under Status.
+it from an empty build folder and signs it off. The repository holds no tags.
+Release 1.1's fresh clone rebuilt the final layout of whole run 7 byte for
+byte and gave the same figures. What is closed and open in release 1.1 is
+listed under Status.
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
-| 1.1 | this commit | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | not yet run |
-| 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable |
+| 1.1 | `452c236` | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | SIGNOFF PASS, 28 checks passed, 6 not applicable (`runs/release.rst`) |
+| 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable (`runs/release.rst`) |
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of release 1.1. Sign-off figures come from whole run 7
-(`runs/clock_slew.rst`), SIGNOFF PASS, on the final layout of commit
-`0bb4b5a`; later commits touch only the checks, the documents and the run
-records.
+figures of release 1.1 (commit `452c236`). Sign-off figures come from whole
+run 7 (`runs/clock_slew.rst`), SIGNOFF PASS, on the final layout of commit
+`0bb4b5a`, which release 1.1 rebuilds unchanged; later commits touch only
+the checks, the documents and the run records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
