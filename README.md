@@ -122,8 +122,7 @@ The test command, which continuous integration runs, is:
     bash scripts/ci.sh
 
 It passed all six steps in a fresh clone with an empty home folder at commit
-`fcdcae9` (`.ci/run`, 33 minutes). At `20618f4` the mutant-proof step had
-failed on a relative work folder, which `fcdcae9` mends.
+`b747700` (`.ci/run`, 35 minutes), the views' insertion check among them.
 
 It runs the model and unit tests, the sign-off command's function checks
 (lock, design, bench, coverage, mutants), the flow to the final layout, the
