@@ -263,3 +263,5 @@ clean:
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
 include flow/views.mk
+
+include eco/eco.mk

@@ -24,8 +24,11 @@ began. Each finding was shown with a concrete failing case, and the fix is
 part of the Specification, the Interface or Algorithm. Findings DR-1 to DR-12
 come from the first reading, and R2-1 and R2-2 from a second reading of the
 plan. R3-1 to R3-3 come from a reading of the changed clock structure, which
-re-centres the insertion delay over a clock slew range of 10 ps to 50 ps. The table below gives each finding with its severity, its fix or the
-reason for none, and the test or run that covers it.
+re-centres the insertion delay over a clock slew range of 10 ps to 50 ps.
+R4-1 to R4-3 come from a reading of the register-port handshake of release
+1.2, given the failing reset-overlap traces of release 1.1 and the Interface,
+before its RTL was written. The table below gives each finding with its
+severity, its fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +213,40 @@ reason for none, and the test or run that covers it.
        pins entered the mean (under 0.05 ps).
      - The SRAMs are found by ``is_memory``.
      - The tree stage and the clock check.
+   * - R4-1
+     - high
+     - The proposed restart (``rst`` or ``core_reset_seen``) acted in every
+       link state, but only the flush's step from DOWN to UP cleared
+       ``core_reset_seen``. After any ``rst_n`` pulse, power-up included, the
+       restart held the port in DOWN at every ``reg_clk`` edge, and no access
+       was ever acknowledged.
+     - A core reset restarts the link only when no flush is raised
+       (``core_reset_seen && !hs_flush``). In DOWN only ``rst`` holds the
+       state, and the echo of the flush clears the flag.
+     - Bench runs ``core_reset``, ``reset_overlap`` and every run that
+       follows power-up.
+   * - R4-2
+     - medium
+     - With ``reg_clk`` ten times faster than ``clk``, a table read asked for
+       in the first cycle after a ``reg_rst_n`` pulse is acknowledged about
+       108 to 118 ``reg_clk`` cycles later (34 of them for the flush), beyond
+       the 100 cycles that the Interface let a testbench wait.
+     - The Interface bounds the first access after a reset in ``clk`` and
+       ``reg_clk`` cycles, and a testbench waits for that bound.
+     - The Interface, section Protocol, and ``reset_overlap`` at the ``clk``
+       period.
+   * - R4-3
+     - low
+     - A request raised for one ``reg_clk`` cycle before a register reset can
+       still be taken by the core after ``hs_req`` has fallen, so the
+       crossing reason "held while ``hs_req`` is high" no longer holds, and
+       the reason given for ``core_reset_seen`` describes a role it has lost.
+       The ``reg_clk`` scan chain grows by one flop.
+     - The request fields are held from the rise of ``hs_req`` until the
+       flush after its fall has been echoed, and the crossing reasons of the
+       release 1.2 configuration say so. The chain lengths of the
+       Specification follow the patch.
+     - Sign-off check crossings on the release 1.2 layout, ``make scan-sim``.
 
 ==============================
 Coverage on the final layout
