@@ -39,7 +39,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final signoff check-floorplan check-cells check-clocks \
+.PHONY: all synth floorplan place cts route eco final signoff signoff-base check-floorplan check-cells check-clocks \
         report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
@@ -207,8 +207,14 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # ----------------------------------------------------------------------------
 
 # A whole sign-off run takes about 36 GB, so a second one is refused while
-# another is under way on the machine.
-signoff: final check-floorplan check-cells check-clocks equiv
+# another is under way on the machine. make signoff judges the current
+# release, which is release 1.1's layout with the register-port patch; make
+# signoff-base judges release 1.1 itself.
+signoff: final check-floorplan check-cells patch-final patch-checks check-patch-frozen
+	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
+	signoff run signoff/dfdiv_eco.toml
+
+signoff-base: final check-floorplan check-cells check-clocks equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
@@ -265,3 +271,4 @@ include $(TOOLS_DIR)/sim.mk
 include flow/views.mk
 
 include eco/eco.mk
+include flow/patch.mk

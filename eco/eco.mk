@@ -52,3 +52,46 @@ $(PATCH_DIR)/netlist/patch.tcl: $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v 
 	@mkdir -p $(@D)
 	python3 scripts/netlist_patch.py --old-synth $(SYNTH_DIR)/dfdiv.v --new-synth $(PATCH_DIR)/synth/dfdiv.v \
 	  --layout $(FINAL_DIR)/6_final.v --liberty $(SYNTH_LIBS) --tcl $@ --report $(@D)/patch.txt
+
+# ----------------------------------------------------------------------------
+# Checks of the patched layout
+# ----------------------------------------------------------------------------
+
+# The project's own checks run on the patched layout through the stage
+# targets of the release, with the patch's build folder as BUILD. Each names
+# the patch's databases as old files, so that make never rebuilds a release
+# stage inside the patch's folder.
+PATCH_RTL   = $$(ls $(PATCH_SRC)/rtl/*.sv | sort | tr '\n' ' ')
+PATCH_KEEP  = -o $(PATCH_DIR)/route/5_route.odb -o $(PATCH_DIR)/final/6_final.odb \
+              -o $(PATCH_DIR)/final/dfdiv_final.def -o $(PATCH_DIR)/synth/dfdiv.v
+PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_DIR)/route \
+              RTL_FILES="$(PATCH_RTL)" $(PATCH_KEEP)
+
+.PHONY: patch-equiv patch-xcheck patch-views patch-checks
+
+patch-equiv: $(PATCH_DIR)/route/5_route.odb
+	$(PATCH_MAKE) equiv
+
+patch-xcheck: $(PATCH_DIR)/final/6_final.odb
+	$(PATCH_MAKE) xcheck SIM_DB=$(PATCH_DIR)/final/6_final.odb VERIF_DIR=$(PATCH_DIR)/verif
+
+patch-views: $(PATCH_DIR)/final/dfdiv_final.def
+	$(PATCH_MAKE) views check-arcs check-pins check-insertion
+
+patch-checks: patch-check-clocks patch-scan-sim patch-xcheck patch-equiv
+
+# ----------------------------------------------------------------------------
+# Frozen table of the sign-off configuration
+# ----------------------------------------------------------------------------
+
+# The committed table must list exactly what the ECO removed and added, so it
+# is written again from the ECO's report and compared before sign-off.
+.PHONY: patch-frozen check-patch-frozen
+
+patch-frozen: $(PATCH_DIR)/route/5_route.odb
+	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o signoff/dfdiv_eco_frozen.toml
+
+check-patch-frozen: $(PATCH_DIR)/route/5_route.odb
+	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_DIR)/dfdiv_eco_frozen.toml
+	@cmp -s $(PATCH_DIR)/dfdiv_eco_frozen.toml signoff/dfdiv_eco_frozen.toml \
+	  || { echo "signoff/dfdiv_eco_frozen.toml differs from the ECO's report: run make patch-frozen"; exit 1; }
