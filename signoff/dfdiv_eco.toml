@@ -1,0 +1,152 @@
+# ============================================================================
+# dfdiv_eco.toml
+# Sign-off of the register-port ECO on release 1.1
+# ============================================================================
+
+include  = ["signoff/dfdiv.limits.toml", "signoff/dfdiv_eco_frozen.toml"]
+name     = "dfdiv-eco"
+design   = "$build/patch/design.json"
+patience = 3
+
+# The build folder of the layout to judge; make signoff uses build/.
+[vars]
+build = "build"
+
+# The frozen table, with the cells that the patch removes and the flops that
+# it adds, is written from the layout ECO's report by make patch-frozen.
+
+# The patched sources are synthesized again, so equivalence judges the new
+# RTL. The layout is release 1.1's, with the patch written into it.
+[files]
+synth = "$build/patch/synth/dfdiv.v"
+def   = "$build/patch/final/dfdiv_final.def"
+gds   = "$build/patch/final/dfdiv.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dfdiv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dfdiv_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than the 21-bit table word, so the top data bits are ignored on writes"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.release_stage1", "u_core_reset.release_stage2"]
+modes  = ["func"]
+reason = "core reset pin, asserted at once and released through two flops of clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.release_stage1", "u_reg_reset.release_stage2"]
+modes  = ["func"]
+reason = "register-port reset pin, asserted at once and released through two flops of reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.hs_req", "u_regbank.hs_ack"]
+reason = "four-phase handshake levels, each taken into the other clock by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.hs_flush", "u_regbank.hs_flushed"]
+reason = "four-phase flush levels that re-link the handshake after either reset, each taken into the other clock by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.hs_write", "u_regport.hs_addr", "u_regport.hs_wdata"]
+reason = "loaded only when hs_req rises and held until the next rise, which comes after the acknowledge has fallen or after a flush has been echoed; the core reads them only when the synchronized hs_req is high and no flush is under way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regbank.hs_rdata"]
+to     = ["u_regport.rdata_reg"]
+reason = "held constant while hs_ack is high and loaded only after the synchronized hs_ack rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "u_core_reset.release_stage2"]
+to     = ["u_regport.core_reset_seen"]
+reason = "the core reset sets this reg_clk flag asynchronously; the flag holds back reg_ack and starts a flush, and it is cleared synchronously when the core echoes that flush, which it can do only after leaving reset; either value at the edge where it is set gives a legal outcome and the flag is steady from the next reg_clk edge, so its release needs no synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["accept", "issue_ready_reg"]
+reason = "the asynchronously asserted core reset gates issue_ready so that no transfer completes once it falls; a register that catches the edge is cleared by the synchronous reset three edges later, before any result can leave"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched in the layout"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run marks the window of its steady stream of operations.
+# The bench's own workload run loads the tables on a fast reg_clk, so power
+# runs it again at the 10 ns that mode func signs off.
+[power]
+workload = "+test=workload +reg_period_ns=10"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# Bounds from the patch's size, derived in the Specification, section
+# Release 1.2 change.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 3170
+
+[[goal]]
+figure = "cells_removed"
+max    = 1965
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
