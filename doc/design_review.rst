@@ -27,8 +27,9 @@ plan. R3-1 to R3-3 come from a reading of the changed clock structure, which
 re-centres the insertion delay over a clock slew range of 10 ps to 50 ps.
 R4-1 to R4-3 come from a reading of the register-port handshake of release
 1.2, given the failing reset-overlap traces of release 1.1 and the Interface,
-before its RTL was written. The table below gives each finding with its
-severity, its fix or the reason for none, and the test or run that covers it.
+before its RTL was written, and R4-4 from a proof on its RTL. The table below
+gives each finding with its severity, its fix or the reason for none, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +248,24 @@ severity, its fix or the reason for none, and the test or run that covers it.
        release 1.2 configuration say so. The chain lengths of the
        Specification follow the patch.
      - Sign-off check crossings on the release 1.2 layout, ``make scan-sim``.
+   * - R4-4
+     - high
+     - Found after the RTL was written, by an unbounded proof of mutant 108
+       with ``reg_clk`` free. A core reset during a flush cleared
+       ``hs_flushed`` while the synchronized flush was still high, so the
+       core echoed the same flush a second time after the register side had
+       already re-linked. A register reset then withdrew a table read that
+       the core still took, and the new flush ended at once on the late
+       second echo. The next request finished on the acknowledge of the
+       withdrawn read.
+     - The register side raises a flush only while it sees the echo low,
+       and its own reset drops the flush and makes one due. A stale echo can
+       then end only a flush raised before the port was last linked, which
+       no request follows. A first fix, which set the echo in the core's
+       reset, failed the bounded proof, because a short ``rst_n`` pulse set
+       it before a slow ``reg_clk`` had raised the flush for that reset.
+     - The proofs on mutant 108 with ``reg_clk`` free, bench run
+       ``reset_overlap`` at six ``reg_clk`` periods.
 
 ==============================
 Coverage on the final layout

@@ -253,9 +253,11 @@ high in the cycle after the ``reg_ack`` cycle, it is a new request with the
 address and data then on the pins.
 
 An access takes about ten ``reg_clk`` cycles, because the request and the
-acknowledge each pass two synchronizer stages. No tighter bound is promised. A
-testbench waits up to 100 ``reg_clk`` cycles for ``reg_ack`` before it reports
-a failure.
+acknowledge each pass two synchronizer stages. After a reset of either domain
+the port first re-links its two sides, and the first access is acknowledged
+within 30 ``clk`` cycles plus 16 ``reg_clk`` cycles of the later of the two
+domains leaving reset. No tighter bound is promised. A testbench waits for the
+longer of 100 ``reg_clk`` cycles and that bound before it reports a failure.
 
 Register map
 ============
@@ -401,10 +403,13 @@ given below.
 In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
 while its pin is low.
 
-The register port keeps these outcomes when both resets fall close together
-only if the ``reg_clk`` period is at least six ``clk`` periods (5.1 ns). The
-specified 10 ns meets this. With a shorter period, a read made just after such
-a pair of resets can return the data of the request before it.
+The register port keeps these outcomes for any order, length and overlap of
+the two reset pulses, including pulses that contain no clock edge, with a
+``reg_clk`` period of at least two ``clk`` periods (1.7 ns) in any phase to
+``clk``. The specified 10 ns meets this. With a shorter period the outcomes
+were kept in every testbench run down to 0.3 ns, but a request made just
+after a close pair of resets can still return the data of a request withdrawn
+by them.
 
 =================================
 Concurrent requests

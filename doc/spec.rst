@@ -156,13 +156,50 @@ Clock-domain crossing
 
 The register-port domain reaches the core domain over a four-phase handshake
 on level signals. The request carries write, address and write data, which
-stay constant while the request is high. Each side synchronizes the level of
-the other in two stages (``dfdiv_sync``). The core side performs the access
-once, on the rising edge of its synchronized request, and the register side
-raises a new request only after it has seen the acknowledge low. An access
-that is repeated after a core reset does no harm, because no register has a
-read side effect. The core-domain reset state is also passed to the register
-domain through a synchronizer.
+are loaded when the request rises and held until the next request. Each side
+synchronizes the level of the other in two stages (``dfdiv_sync``). The core
+side performs the access once, on the rising edge of its synchronized
+request, and the register side raises a new request only after it has seen
+the acknowledge low.
+
+A second four-phase pair re-links the handshake after either reset. A
+register-domain reset, or a core reset seen by the register side's flag
+``core_reset_seen``, withdraws the request and makes a flush due. The register
+side raises ``hs_flush`` only while it sees the echo ``hs_flushed`` low, and
+holds it until the echo comes, so that each flush meets its own echo. With
+both domains in reset the flush is raised at once, which also gives it a
+defined value at power-up. The core side takes no request while the
+synchronized flush or its echo is high. It raises the echo once it is idle,
+with no table access under way, its acknowledge low and the request withdrawn,
+and drops it when the flush falls. Neither the echo nor the flush synchronizer
+has a reset. The register side drops the flush when it sees the echo, and
+raises requests again only after it has seen the echo fall with the
+acknowledge low. Nothing that the core took before the flush can then answer a
+request raised after it. A request that the requester still holds is raised
+again after the flush, and an access repeated after a core reset does no harm,
+because no register has a read side effect.
+
+A proof over all reset sequences shows this for a ``reg_clk`` period of two to
+twelve ``clk`` periods in any phase (Mutants, coverage, scan shift and reset checks, section 8). With
+``reg_clk`` as fast as ``clk``, the flush raised at once under both resets can
+still meet the echo of the flush before it, and a later request can then
+finish on the acknowledge of a withdrawn one. The Interface therefore keeps a
+bound of two ``clk`` periods on ``reg_clk`` when both resets can fall close
+together.
+
+The table below gives the handshake registers.
+
+=============================  =======  ========  =========================================
+Register                       Clock    Reset     Function
+=============================  =======  ========  =========================================
+``u_regport.hs_req``           reg_clk  0         request level, withdrawn by either reset
+``u_regport.hs_flush``         reg_clk  raised    flush level, raised while the echo is low
+``u_regport.flush_due``        reg_clk  set       flush owed while the echo is still high
+``u_regport.linked``           reg_clk  0         requests allowed after a completed flush
+``u_regport.core_reset_seen``  reg_clk  1, async  core reset seen, holds ``reg_ack`` low
+``u_regbank.hs_ack``           clk      0         acknowledge level
+``u_regbank.hs_flushed``       clk      none      flush echo
+=============================  =======  ========  =========================================
 
 Scan
 ====
@@ -518,6 +555,73 @@ has no meaning on an asynchronous crossing, and the maximum delay keeps the
 held request data settled before the synchronized request is seen. There is no
 multicycle path and no clock group.
 
+=====================
+Release 1.2 change
+=====================
+
+Scope
+=====
+
+Release 1.2 changes the register-port handshake of section 3 and nothing
+else. It is carried into the signed-off layout of release 1.1 as a functional
+ECO. The frozen RTL, tests and scripts of release 1.1 stay as they are, so
+that the layout stages still rebuild its database. The RTL and test change is
+the patch ``eco/regport.patch``, which the build applies to a copy of the
+sources. The copy is synthesized with the release's script and settings, the
+changed registers' fan-in cones are written into the routed database, dead
+gates are swept, and only the new cells are placed and routed. Placement,
+pins, outline, power grid and clock trees of release 1.1 are kept.
+
+Patch size
+==========
+
+The netlist difference below was taken from the synthesized copy against the
+synthesized and routed netlists of release 1.1 before the layout ECO ran.
+Synthesis is not local, so every register whose cone differs in structure was
+compared by function, and only those whose next state changed are patched.
+
+==========================================  =====
+Item                                        Count
+==========================================  =====
+Register inputs rewired                     154
+Gates added                                 590
+Flops added, scan                           4
+Flops added, synchronizer stages            4
+Gates removed                               444
+Flops removed (``u_regport.abandoned``)     1
+==========================================  =====
+
+The scan flops ``u_regport.hs_flush``, ``flush_due`` and ``linked`` join
+chain 11 and ``u_regport.abandoned`` leaves it, so chain 11 holds 73 flops
+against 71 in release 1.1. ``u_regbank.hs_flushed`` joins the ``clk`` chain
+of its nearest flop, which then holds one flop more than in release 1.1. The
+other chains keep their lengths of 635 and 636.
+
+ECO targets
+===========
+
+The layout ECO is held to the goals below, which follow from the patch size.
+A filler or decap cell counts as a cell. Each added or removed cell can
+displace or leave at most two fill cells at each of its ends, and the hold and
+slew repair of the new paths can add at most one buffer for each rewired input
+and new flop.
+
+===================  ==========================================  =====
+Figure               Derivation                                  Bound
+===================  ==========================================  =====
+``cells_moved``      release cells are held in place             0
+``cells_resized``    release cells are not sized                 0
+``cells_added``      598 + 162 repair + 2 x (598 + 162 + 445)    3,170
+``cells_removed``    445 + 2 x (598 + 162)                       1,965
+``nets_rerouted``    1.25 x (598 made + 154 rewired + 445 swept  1,500
+                     + 2 x 1 for the chains)
+===================  ==========================================  =====
+
+Besides these, the release's limits hold unchanged for the patched layout:
+setup at SS at 851 ps, hold at every corner, scan shift, insertion delay of
+305 ps to 375 ps over clock pin slews of 10 ps to 50 ps, skew, port registers
+within 30 ps of their mean, IR drop, SLVT share, die area and pin alignment.
+
 =============================
 Verification and sign-off
 =============================
@@ -538,8 +642,9 @@ workload. The workload run prints ``FIGURE div128_cycles N``, where N is the
 longest decimal128 divide latency of the run, measured as Interface, section 2
 defines it. The same run gives the activity for power.
 
-Sign-off runs with the configuration ``signoff/dfdiv.toml`` in modes ``func``
-and ``shift``, and the final netlist is proved equal to the RTL by equivalence
+Sign-off runs with the configuration ``signoff/dfdiv_eco.toml`` for release
+1.2 and ``signoff/dfdiv.toml`` for release 1.1, in modes ``func`` and
+``shift``, and the final netlist is proved equal to the RTL by equivalence
 checking. Scripts of the project cover the scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
 reset, insertion delay and skew, utilization, the SLVT share, the pin
