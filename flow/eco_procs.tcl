@@ -158,9 +158,42 @@ proc eco::forget {name record} {
 # Pins
 # ----------------------------------------------------------------------------
 
+# An input port keeps a buffer of its own in front of all logic, so a new
+# load on a port net is moved behind a buffer that the patch adds once for
+# that port. The release's own port cell can't serve: on the register port it
+# is often an inverter that repair put there.
+proc eco::port_side {net} {
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port [$bterm getName]
+        }
+    }
+    if {$port eq "" || [$net getSigType] ne "SIGNAL"} {
+        return $net
+    }
+    set name   eco_port_[string map {[ _ ] "" \\ ""} $port]
+    set buffer [[ord::get_db_block] findInst $name]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create [ord::get_db_block] [eco::master BUFx2_ASAP7_75t_R] $name]
+        lappend eco::created_insts $name
+        set inner [odb::dbNet_create [ord::get_db_block] ${name}_net]
+        lappend eco::created_nets ${name}_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        eco::touch $net
+        puts "ECO: port $port gets buffer $name"
+    }
+    return [[$buffer findITerm Y] getNet]
+}
+
 proc eco_pin_connect {inst_name pin_name net_name} {
     set iterm [eco::pin $inst_name $pin_name]
     set net   [eco::net $net_name]
+    if {![$iterm isOutputSignal]} {
+        set net      [eco::port_side $net]
+        set net_name [$net getName]
+    }
     set held  [$iterm getNet]
     if {$held ne "NULL"} {
         if {[$held getName] eq $net_name} {
