@@ -95,3 +95,17 @@ check-patch-frozen: $(PATCH_DIR)/route/5_route.odb
 	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_DIR)/dfdiv_eco_frozen.toml
 	@cmp -s $(PATCH_DIR)/dfdiv_eco_frozen.toml signoff/dfdiv_eco_frozen.toml \
 	  || { echo "signoff/dfdiv_eco_frozen.toml differs from the ECO's report: run make patch-frozen"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Changes against the release
+# ----------------------------------------------------------------------------
+
+# Cells added, removed or moved, and release nets whose wiring differs, each
+# marked as a net whose pins the patch changed or as a neighbour that the
+# router rerouted.
+.PHONY: report-patch-changes
+
+report-patch-changes: $(PATCH_DIR)/final/dfdiv_final.def
+	python3 scripts/def_compare.py $(FINAL_DIR)/dfdiv_final.def $(PATCH_DIR)/final/dfdiv_final.def \
+	  > $(PATCH_DIR)/final/reports/changes.txt
+	@head -4 $(PATCH_DIR)/final/reports/changes.txt

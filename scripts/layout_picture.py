@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd layout=FILE -rd png=OUT [-rd width=360]
+#         [-rd highlight=NAMES] [-rd window=X0,Y0,X1,Y1]
 
 import os
 import re
@@ -36,6 +37,11 @@ NEUTRAL = ("flow", "flow cells", 0x505050)
 SRAM = ("sram", "SRAM", 0xd0d0d0)
 PIN = ("pin", "pins", 0xffffff)
 
+# Highlight mode
+MARKED = ("marked", "ECO cells", 0xff2020)
+GREY_LOGIC = ("grey", "other cells", 0x686868)
+GREY_FILL = ("fill", "fill and taps", 0x383838)
+
 UNIT_OF_PREFIX = {prefix: unit[0] for unit in UNITS for prefix in unit[3]}
 UNIT_ORDER = {unit[0]: index for index, unit in enumerate(UNITS)}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -65,7 +71,19 @@ pixels = int(globals().get("width", "360"))
 if pixels < 240:
     fail("width must be 240 pixels or more, for the legend")
 
-for path in [layout_file] + lef_files:
+highlight_file = globals().get("highlight")
+window_text = globals().get("window")
+window = None
+if window_text is not None:
+    number = r"\s*(-?\d+(?:\.\d+)?)\s*"
+    corners = re.match("^%s,%s,%s,%s$" % (number, number, number, number), window_text)
+    if not corners:
+        fail("window must be X0,Y0,X1,Y1 in microns")
+    window = [float(value) for value in corners.groups()]
+    if window[2] <= window[0] or window[3] <= window[1]:
+        fail("window corners must be lower left, then upper right")
+
+for path in [layout_file] + lef_files + ([highlight_file] if highlight_file else []):
     if not os.path.isfile(path):
         fail("cannot read %s" % path)
 
@@ -103,6 +121,8 @@ match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", conten
 if not match:
     fail("no DIEAREA in %s" % layout_file)
 die = [int(value) / database_units for value in match.groups()]
+if window and (window[2] <= die[0] or window[0] >= die[2] or window[3] <= die[1] or window[1] >= die[3]):
+    fail("window lies outside the die")
 
 # Components
 placement = re.compile(r"^- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", re.S)
@@ -146,6 +166,20 @@ for statement in section("NETS"):
     if 1 < len(cells) <= FANOUT_LIMIT:
         net_members.append(cells)
 del content
+
+# Highlighted instances
+marked = set()
+if highlight_file:
+    with open(highlight_file) as text:
+        for line in text:
+            name = unescape(line.strip())
+            if not name:
+                continue
+            if name not in components:
+                fail("%s in %s is no component of %s" % (name, highlight_file, layout_file))
+            marked.add(name)
+    if not marked:
+        fail("no instance names in %s" % highlight_file)
 
 # ----------------------------------------------------------------------------
 # Unit of each cell
@@ -212,34 +246,73 @@ if not logic or not sum(assigned.values()):
 drawing = pya.Layout()
 drawing.dbu = 0.001
 top = drawing.create_cell("picture")
-styles = [(unit[0], unit[1], unit[2]) for unit in UNITS] + [NEUTRAL, SRAM, PIN]
-painted = [NEUTRAL] + styles[:len(UNITS)] + [SRAM, PIN]
+if marked:
+    styles = [(MARKED[0], "%s (%d)" % (MARKED[1], len(marked)), MARKED[2]), GREY_LOGIC, GREY_FILL, SRAM, PIN]
+    painted = [GREY_FILL, GREY_LOGIC, SRAM, PIN, MARKED]
+else:
+    styles = [(unit[0], unit[1], unit[2]) for unit in UNITS] + [NEUTRAL, SRAM, PIN]
+    painted = [NEUTRAL] + styles[:len(UNITS)] + [SRAM, PIN]
 layers = {key: drawing.layer(index + 1, 0) for index, (key, _, _) in enumerate(painted)}
 outline_layer = drawing.layer(100, 0)
 text_layer = drawing.layer(101, 0)
 
+# A window shows part of the die at the picture's scale, with the legend
+# right of it, so every shape outside the window is dropped or clipped.
+frame = window or die
+die_width, die_height = frame[2] - frame[0], frame[3] - frame[1]
+die_pixels = pixels - max(136, 24 + 8 * max(len(style[1]) for style in styles))
+scale = die_width / die_pixels
+if window and (die_height / scale) < len(styles) * 14 + 4:
+    fail("window is too flat for the legend at %d pixels" % pixels)
+
+
+def clipped(box):
+    if not window:
+        return box
+    left, bottom = max(box[0], frame[0]), max(box[1], frame[1])
+    right, upper = min(box[2], frame[2]), min(box[3], frame[3])
+    if left >= right or bottom >= upper:
+        return None
+    return left, bottom, right, upper
+
+
 for name, (master, box) in components.items():
+    box = clipped(box)
+    if not box or name in marked:
+        continue
     if name in srams:
         key = "sram"
+    elif marked:
+        key = "fill" if name in physical else "grey"
     elif name in physical or name in flow_cells or name not in label:
         key = "flow"
     else:
         key = label[name]
     top.shapes(layers[key]).insert(pya.DBox(*box))
 
+# Cells are about a pixel wide on the full die, so each highlighted cell is
+# drawn at least three pixels wide and high around its centre.
+for name in sorted(marked):
+    left, bottom, right, upper = components[name][1]
+    half_width = max(right - left, 3 * scale) / 2
+    half_height = max(upper - bottom, 3 * scale) / 2
+    x, y = (left + right) / 2, (bottom + upper) / 2
+    box = clipped((x - half_width, y - half_height, x + half_width, y + half_height))
+    if box:
+        top.shapes(layers["marked"]).insert(pya.DBox(*box))
+
 # Pins are a few nm wide, so each is drawn as a marker of three pixels.
-die_width, die_height = die[2] - die[0], die[3] - die[1]
-die_pixels = pixels - 136
-scale = die_width / die_pixels
 for x, y in pins:
-    top.shapes(layers["pin"]).insert(pya.DBox(x - 1.5 * scale, y - 1.5 * scale, x + 1.5 * scale, y + 1.5 * scale))
-top.shapes(outline_layer).insert(pya.DBox(*die))
+    box = clipped((x - 1.5 * scale, y - 1.5 * scale, x + 1.5 * scale, y + 1.5 * scale))
+    if box:
+        top.shapes(layers["pin"]).insert(pya.DBox(*box))
+top.shapes(outline_layer).insert(pya.DBox(*frame))
 
 # Legend strip right of the die
 step = 14 * scale
 swatch = 9 * scale
-legend_x = die[2] + 8 * scale
-legend_y = die[3] - 4 * scale
+legend_x = frame[2] + 8 * scale
+legend_y = frame[3] - 4 * scale
 for index, (key, text, _) in enumerate(styles):
     y = legend_y - index * step
     top.shapes(layers[key]).insert(pya.DBox(legend_x, y - swatch, legend_x + swatch, y))
@@ -276,7 +349,8 @@ while not layer.at_end():
 
 height = int(round(die_height / scale)) + 6
 view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 3 * scale, die[1] - 3 * scale, die[0] + (pixels - 3) * scale, die[3] + 3 * scale))
+view.zoom_box(pya.DBox(frame[0] - 3 * scale, frame[1] - 3 * scale, frame[0] + (pixels - 3) * scale,
+                       frame[3] + 3 * scale))
 view.save_image(picture, pixels, height)
 if not os.path.isfile(picture) or not os.path.getsize(picture):
     fail("no picture written to %s" % picture)
@@ -296,3 +370,7 @@ print("  %-14s #%06x %6d cells %5.1f %% (linked to no named cell)" %
       ("unassigned", NEUTRAL[2], len(unreached), 100.0 * len(unreached) / total))
 print("  unit by name %.1f %%, by netlist neighbours %.1f %%" %
       (100.0 * named / total, 100.0 * (sum(assigned.values()) - named) / total))
+if marked:
+    print("  %-14s #%06x %6d cells from %s" % (MARKED[1], MARKED[2], len(marked), highlight_file))
+if window:
+    print("  window %.2f %.2f %.2f %.2f um" % tuple(window))
