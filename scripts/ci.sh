@@ -40,22 +40,35 @@ step multiplier-test bash tests/unit/mul/run.sh
 # Sign-off: sources, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 
-step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,coverage,mutants \
+# Release 1.1's sources are frozen, so their bench runs as a regression. The
+# release 1.2 patch is applied to a copy, whose sources, bench, coverage and
+# mutants are judged by the ECO's configuration.
+step signoff-function-base signoff run signoff/dfdiv.toml --only lock,design,bench \
+  -j "$THREADS" --out build/signoff/ci-function-base
+step patch-copy make --no-print-directory patch-copy
+step unit-regs-patch env REGS_RTL_DIR="$PWD/build/patch/src/rtl" \
+  python3 -m pytest -q -p no:cacheprovider build/patch/src/tests/unit/regs
+step signoff-function signoff run signoff/dfdiv_eco.toml --only lock,design,bench,coverage,mutants \
   -j "$THREADS" --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
 # Proofs on mutant survivors
 # ----------------------------------------------------------------------------
 
-step mutant-proofs python3 tests/mutants/prove.py 111 105 --work build/mutants/proofs
+# 108-bounded proves the read data register's load condition for reg_clk
+# periods of two to twelve clk periods; 108 with reg_clk free fails, which
+# the verification record lists, and is not run here.
+step mutant-proofs python3 build/patch/src/tests/mutants/prove.py 111 105 108-bounded \
+  --work build/mutants/proofs
 
 # ----------------------------------------------------------------------------
-# Overlapping resets at the specified register clock
+# Overlapping resets
 # ----------------------------------------------------------------------------
 
-# Below a reg_clk period of about 5 ns this run fails, which the record lists.
-step reset-overlap env BENCH_THREADS="$THREADS" bash tests/mutants/run_bench.sh rtl build/bench/reset-overlap \
-  "+test=reset_overlap" "+test=reset_overlap +overlap_first_ps=50"
+step reset-overlap env BENCH_THREADS="$THREADS" bash build/patch/src/tests/mutants/run_bench.sh \
+  build/patch/src/rtl build/bench/reset-overlap \
+  "+test=reset_overlap" "+test=reset_overlap +overlap_first_ps=740" \
+  "+test=reset_overlap +reg_period_ns=2" "+test=reset_overlap +reg_period_ns=0.851"
 
 # ----------------------------------------------------------------------------
 # Layout flow and its checks
