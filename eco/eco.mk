@@ -47,8 +47,17 @@ $(PATCH_DIR)/synth/dfdiv.v: $(PATCH_DIR)/design.json
 # are added and dead gates are swept, all against the routed release netlist.
 patch-netlist: $(PATCH_DIR)/netlist/patch.tcl
 
-$(PATCH_DIR)/netlist/patch.tcl: $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/6_final.odb \
-                                scripts/netlist_patch.py
+# Content stamp as in the Makefile. The routed netlist has no rule of its
+# own, so the final database stands in for it as the prerequisite.
+PATCH_NETLIST_INPUTS = $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/6_final.v scripts/netlist_patch.py
+
+$(STAMPS)/patch-netlist.sha256: $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/6_final.odb \
+                                scripts/netlist_patch.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PATCH_NETLIST_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patch-netlist: inputs changed"; fi
+
+$(PATCH_DIR)/netlist/patch.tcl: $(STAMPS)/patch-netlist.sha256
 	@mkdir -p $(@D)
 	python3 scripts/netlist_patch.py --old-synth $(SYNTH_DIR)/dfdiv.v --new-synth $(PATCH_DIR)/synth/dfdiv.v \
 	  --layout $(FINAL_DIR)/6_final.v --liberty $(SYNTH_LIBS) --tcl $@ --report $(@D)/patch.txt
