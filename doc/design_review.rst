@@ -273,8 +273,9 @@ Coverage on the final layout
 
 The table below names, for each finding, the test or run that covers it on
 the final layout and its result. For DR-1 to R2-2 that is the layout of
-commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, and for R3-1 to
-R3-3 the layout of release 1.1 (commit ``0bb4b5a``). Bench runs are named by their
+commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, for R3-1 to
+R3-3 the layout of release 1.1 (commit ``0bb4b5a``), and for R4-1 to R4-4 the
+patched layout of release 1.2 and whole run 8. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 
@@ -352,3 +353,19 @@ gate-level check on the synthesized and final netlists of run 5.
    * - R3-3
      - The tree stage and ``make check-clocks`` of release 1.1
      - fixed in both scripts; the difference in the mean was not measured
+   * - R4-1
+     - Bench runs ``core_reset``, ``reg_reset`` and ``reset_overlap`` on the
+       patched RTL and in whole run 8 on its netlists
+     - pass
+   * - R4-2
+     - ``reset_overlap`` at the ``clk`` period and at 0.3 ns, whose watchdog
+       follows the Interface bound
+     - pass, 7776 and 6888 trials
+   * - R4-3
+     - Sign-off check crossings in whole run 8, ``make patch-scan-sim``
+     - pass; chain 11 holds 73 flops
+   * - R4-4
+     - Proofs on mutant 108 of the patched RTL
+     - proved for ``reg_clk`` periods of two to twelve ``clk`` periods; with
+       ``reg_clk`` as fast as ``clk`` a trace still finishes a request on
+       another's acknowledge (listed open)

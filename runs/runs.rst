@@ -15,7 +15,9 @@ the flow. Setup and hold are the worst slack in ps over both corners of the
 functional mode, from the flow's own parasitics at the stage reached, unless
 the note says otherwise. Overflow is that of the first global route. Area is
 the cell area with the SRAMs and taps, in um2. The records of each run are in
-``cts_tree.rst`` and ``layout_first.rst``.
+``cts_tree.rst`` and ``layout_first.rst``, and those of runs 13 and 14, which
+are functional ECOs on the routed release 1.1 database with their slack from
+the ECO's own timer, in ``eco_regport.rst``.
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
@@ -46,6 +48,12 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
 12    final        +15.3    0      +11.3    0         0      10,234   clock tree F: trunks within
                                                                       their tables; whole run 7
                                                                       SIGNOFF PASS
+13    ECO final    +15.4    0      +11.3    n/a       0      n/a      register-port patch on release
+                                                                      1.1, 604 cells; a whole run
+                                                                      stopped: 37 ports unbuffered
+14    ECO final    +8.1     0      +11.3    n/a       0      n/a      port buffers, 639 cells; whole
+                                                                      run 8 SIGNOFF OPEN (goal
+                                                                      nets_rerouted)
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
 Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are

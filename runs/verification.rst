@@ -378,3 +378,111 @@ The runs are repeated with::
     "+test=reset_overlap +overlap_first_ps=50" \
     "+test=reset_overlap +reg_period_ns=3 +verilator+error+limit+100000" \
     "+test=reset_overlap +reg_period_ns=2 +verilator+error+limit+100000"
+
+8 Register port of release 1.2
+==============================
+
+Release 1.2 replaces the handshake's reset handling with a flush pair, as the
+Specification, section Clock-domain crossing, describes. The RTL and test
+change is ``eco/regport.patch``, and every run below was made on the patched
+copy that ``make patch-copy`` writes to ``build/patch/src``. The testbench of
+the copy widens ``reset_overlap``: the register reset begins 1 to 3 plus six
+``clk`` periods' worth of ``reg_clk`` cycles after the first read starts, each
+reset pulse is either shorter than a period of its own clock and placed
+between edges or several periods long, and the ``rst_n`` fall is swept across
+the register reset in both orders. The register-port watchdog follows the
+Interface bound for the first access after a reset, and ``reg_ack`` and
+``reg_rdata`` are checked at zero whenever ``reg_rst_n`` is low.
+
+The table below gives the ``reset_overlap`` runs with that testbench on the
+RTL of release 1.1 and of release 1.2. Every failure on release 1.1 is a read
+that returned the word of the read before it.
+
+==========================  ======  ==================  ==================
+``reg_clk``                 Trials  Release 1.1 failed  Release 1.2 failed
+==========================  ======  ==================  ==================
+10 ns                       1880    0                   0
+10 ns, grid shifted 740 ps  1856    not run             0
+3 ns                        4740    24                  0
+2 ns                        5880    135                 0
+0.907 ns                    7560    304                 0
+0.851 ns (``clk``)          7776    328                 0
+0.3 ns                      6888    14                  0
+==========================  ======  ==================  ==================
+
+The runs are repeated from the project root with the copy's script, which
+builds the bench from the copy's testbench and the RTL folder it is given::
+
+  make patch-copy
+  bash build/patch/src/tests/mutants/run_bench.sh rtl build/overlap-1.1 \
+    "+test=reset_overlap +reg_period_ns=3 +verilator+error+limit+100000"
+  bash build/patch/src/tests/mutants/run_bench.sh build/patch/src/rtl build/overlap-1.2 \
+    "+test=reset_overlap +reg_period_ns=3 +verilator+error+limit+100000"
+
+and likewise for the other periods (``+overlap_first_ps=740`` for the shifted
+grid). Two short ``reset_overlap`` runs, at 0.851 ns with a step of 1810 ps
+(774 trials) and at 0.3 ns with six leads and a step of 1610 ps (444
+trials), join the bench list of the copy, which then has twelve runs. On
+release 1.1 they fail 33 and 2 trials.
+
+The sign-off command's function checks were run on the copy with
+``signoff run signoff/dfdiv_eco.toml --only lock,design,bench,coverage,mutants
+-j 4``. All five pass. The twelve bench runs took 52 s together on a loaded
+machine, over the 40 s that the command advises. Coverage is 99.61 % of lines
+(1018 of 1022) and 99.29 % of branches (419 of 422). The mutants check catches
+29 of 30 over all modules and 17 of 20 in control logic. The survivors are 24,
+105, 108 and 111, as before the change. Mutant 97 (the reset value of the
+sequencer's gap flag inverted) was no longer caught by the old ``core_reset``
+run, because the ENABLE write after a core reset now waits for a flush and no
+operation could be issued early enough. A loop of 128 rounds was added to
+``core_reset``, which issues an operation 16 to 47 cycles after resets of
+four lengths that follow a decimal128 divide. The mutant's stray multiply then
+meets the new operation's first multiply and the multiplier's own assertion
+fails. The loop catches it at ``reg_clk`` 2 ns, the period of the bench run,
+and not at 5 or 10 ns. The register unit tests (10) pass on the copy.
+
+The proof harnesses of mutant 108 were rerun on each version of the change
+with ``python3 build/patch/src/tests/mutants/prove.py 108 108-func
+108-bounded``. They now start with both resets held for 15 steps, as at
+power-up, and run PDR, which is unbounded, because k-induction stopped at
+UNKNOWN and the first difference lies deeper than its base case. The table
+below gives the results. ``reg_clk`` is free in every step in 108 and
+108-func, steps between its edges are fixed in the regular harness (one to
+twelve ``clk`` periods), and its phases last 2 to 12 steps in 108-bounded,
+which is a period of two to twelve ``clk`` periods in any phase.
+
+=========================================  ===================  =======================
+Version                                    Harness              Result
+=========================================  ===================  =======================
+Release 1.1                                108, 108-func        differs at 11, 25 steps
+First patch (flush raised at once)         108, 108-func        differs at 42, 50 steps
+First patch                                108-bounded          proved, control fails
+Echo set in a core reset                   108-bounded          differs at 37 steps
+Echo and flush synchronizer without reset  108                  differs at 53 steps
+Flush dropped by a register reset          108                  differs at 69 steps
+Flush held through a register reset        108, 108-func        differs at 47, 67 steps
+Release 1.2 (both of the last two)         108, 108-func        differs at 50, 77 steps
+Release 1.2                                regular ``reg_clk``  differs at 56 steps
+Release 1.2                                108-bounded          proved (PDR, 4 min)
+=========================================  ===================  =======================
+
+The cover run of 108-bounded reaches a state in which the two read data
+registers differ, and its control harness, whose shadow loads at the start
+of a request, fails, so the proof is not vacuous. In every trace that fails
+on release 1.2, ``reg_clk`` runs as fast as ``clk``. Both resets fall while
+the echo of a finished flush is still high, the flush that the register side
+raises at once under both resets meets that echo, the port re-links, and the
+echo of the second flush later ends a third one after a request has been
+raised. The core answers the withdrawn request, and the next request
+finishes on that acknowledge. Mutant 108 therefore stays a survivor: it is
+proved equivalent for ``reg_clk`` periods of two to twelve ``clk`` periods,
+and it is not equivalent at shorter periods, where the design itself can
+still return the wrong word. The Interface keeps a bound of two ``clk``
+periods for close resets.
+
+On the final netlist of the patched layout, ``make patch-scan-sim`` passes on
+all twelve chains (chain 3 with 636 flops and chain 11 with 73),
+``make patch-xcheck`` passes (no control output unknown in 275 core and 23
+register samples), and ``make patch-equiv`` proves the routed netlist
+equivalent to the patched RTL. Capture mode was not simulated, and all gate
+simulations run at zero delay.

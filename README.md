@@ -19,94 +19,116 @@ on the west edge and the result pins on the east edge. Synthesis flattens the
 design, so most gates take the unit of their netlist neighbours
 (`scripts/layout_picture.py`).
 
+<img src="doc/figures/layout_eco.png" width="300" alt="release 1.2 layout with the 639 cells of the register-port ECO in red">
+
+Release 1.2 keeps every cell of release 1.1 in place and adds the 639 cells
+of the register-port ECO, shown in red. Most of them are the new input cones
+of the register port's and register bank's flops, placed next to those flops
+below the SRAM row; the row near the south edge holds the buffers that the
+ECO gives each register-port input.
+
 ## Releases
 
 Each release is a commit, and `git checkout COMMIT && make signoff` rebuilds
 it from an empty build folder and signs it off. The repository holds no tags.
-Release 1.1's fresh clone rebuilt the final layout of whole run 7 byte for
-byte and gave the same figures. What is closed and open in release 1.1 is
-listed under Status.
+Release 1.2 is release 1.1's layout with the register-port patch carried in
+as a functional ECO: the frozen RTL, tests and scripts of release 1.1 stay as
+they are, `eco/regport.patch` is applied to a copy, and `make signoff` builds
+release 1.1, then the ECO, and signs off the patched layout with
+`signoff/dfdiv_eco.toml` (`make signoff-base` signs off release 1.1 itself).
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
+| 1.2 | `9183447` | register-port handshake re-linked by a flush after either reset, as an ECO on release 1.1 | SIGNOFF OPEN, 28 checks passed, open: goal `nets_rerouted` (`runs/release.rst`) |
 | 1.1 | `452c236` | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | SIGNOFF PASS, 28 checks passed, 6 not applicable (`runs/release.rst`) |
 | 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable (`runs/release.rst`) |
+
+Release 1.2 is not signed off: one of its own ECO goals is missed (see
+Status).
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of release 1.1 (commit `452c236`). Sign-off figures come from whole
-run 7 (`runs/clock_slew.rst`), SIGNOFF PASS, on the final layout of commit
-`0bb4b5a`, which release 1.1 rebuilds unchanged; later commits touch only
-the checks, the documents and the run records.
+figures of release 1.2 (commit `9183447`). Sign-off figures come from whole
+run 8 (`runs/eco_regport.rst`), SIGNOFF OPEN, on the patched layout of commit
+`7615f0d`, which later commits leave unchanged; release 1.1's figures are in
+the same record.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, mode func | 851 ps at SS, 0.63 V, 100 C | +19.2 ps worst slack (SS); TNS 0 | run 7, slack |
-| Hold, every mode | 0 ps or more at SS, TT, FF | +10.3 ps worst slack (FF) | run 7, slack |
-| Slew and capacitance | Liberty limits at every corner | 0 pins over; worst slew 277.4 ps of 320 ps (SS) | run 7, electrical |
-| Decimal128 divide latency | at most 90 cycles | 70 cycles | run 7, goals |
+| Setup, mode func | 851 ps at SS, 0.63 V, 100 C | +19.4 ps worst slack (SS); TNS 0 | run 8, slack |
+| Hold, every mode | 0 ps or more at SS, TT, FF | +10.0 ps worst slack (FF) | run 8, slack |
+| Slew and capacitance | Liberty limits at every corner | 0 pins over; worst slew 276.5 ps of 320 ps (SS) | run 8, electrical |
+| Decimal128 divide latency | at most 90 cycles | 70 cycles | run 8, goals |
 | Decimal128 square-root latency | reported | 99 cycles | bench, random run |
-| Synthesized cells | at most 130,000 | 65,318 (65,196 without buffers and ties), 12 SRAMs | run 7, size |
-| Array width | 4 to 16 digits per pass | 16 (nearest 80,000 cells) | `runs/synth_widths.rst` |
-| Die area | at most 15,625 um2 | 15,624 um2 (102.06 x 153.09 um) | run 7, goals |
-| Outline | height 1.5 x width, 63% utilization | 1.50, 63.25% entering placement, 68% final | `make check-floorplan` |
-| Operand-A / result pin alignment | one track for every bit | 128 of 128 at 0.000 um | `make check-pins` on the LEF |
-| Clock insertion delay | 300 to 380 ps at SS for a pin slew of 10 to 50 ps (built to 305 to 375 ps) | clk 327.1 to 361.8 ps, reg_clk 335.8 to 356.8 ps (rising edge, no derate) | `make check-clocks` |
-| Clock insertion in the models | as above | SS clk 327.1 to 361.8 ps, reg_clk 335.9 to 356.8 ps at 10, 40 and 50 ps | `make check-insertion` |
-| Clock skew | within 60 ps at SS and FF | clk 12.7 / 10.7 ps, reg_clk 4.2 / 4.0 ps | `make check-clocks` |
-| Port registers | within 30 ps of the mean | 6.7 ps (own check), 5.3 ps (sign-off) | `make check-clocks`, run 7 |
-| SLVT share | at most 32% of cells | 29.3% synthesized, 26.9% placed | `make check-cells` |
-| Static IR drop | 2% per rail, SRAMs at 1.5 mW | VDD 1.27%, VSS 1.00% | run 7, ir |
-| Power | reported | 32.36 mW at TT in the workload run (estimate: typical-only SRAM view) | run 7, power |
-| Liberty arcs against flat timing | within 10 ps at SS, TT, FF | worst 1.49 / 1.51 / 1.54 ps | `make check-arcs` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | run 7 |
+| Synthesized cells | at most 130,000 | 65,531, 12 SRAMs | run 8, size |
+| Die area | at most 15,625 um2 | 15,624 um2 (102.06 x 153.09 um) | run 8, goals |
+| Operand-A / result pin alignment | one track for every bit | 128 of 128 at 0.000 um | `make patch-views` (check-pins) |
+| Clock insertion delay | 300 to 380 ps at SS for a pin slew of 10 to 50 ps (built to 305 to 375 ps) | 327.5 to 362.2 ps (rising edge, no derate) | `make patch-check-clocks` |
+| Clock insertion in the models | as above | SS clk 327.5 to 362.3 ps, reg_clk 336.8 to 361.8 ps at 10, 40 and 50 ps | `make patch-views` (check-insertion) |
+| Clock skew | within 60 ps at SS and FF | clk 12.6 / 11.2 ps, reg_clk 8.0 / 5.2 ps | `make patch-check-clocks` |
+| Port registers | within 30 ps of the mean | 6.9 ps (own check), 6.8 ps (sign-off) | `make patch-check-clocks`, run 8 |
+| SLVT share | at most 32% of cells | 26.3% synthesized, 31.5% final | `scripts/vt_share.py` |
+| Static IR drop | 2% per rail, SRAMs at 1.5 mW | VDD 1.27%, VSS 1.00% | run 8, ir |
+| Power | reported | 32.38 mW at TT in the workload run (estimate: typical-only SRAM view) | run 8, power |
+| Liberty arcs against flat timing | within 10 ps at SS, TT, FF | worst -2.39 ps (FF) | `make patch-views` (check-arcs) |
+| ECO: cells moved, resized | 0, 0 | 0, 0 | run 8, frozen and goals |
+| ECO: cells added, removed | at most 3,170, 1,965 | 639, 445 | run 8, frozen and goals |
+| ECO: nets rerouted | at most 1,500 | 1,727 (missed) | run 8, frozen and goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: goals | run 8 |
 
-The figures that the sign-off command records are in `runs/signoff.csv`.
+The figures that the sign-off command records are in `runs/signoff.csv`
+(rows `dfdiv` for release 1.1, `dfdiv-eco` for release 1.2).
 
 ## Status
 
-The RTL is frozen at commit `7871267`, which changed the register port after
-the test-mode run with a 2 ns `reg_clk` failed (a stale acknowledge after a
-register-domain reset). Release 1.1 changed the layout from the clock tree
-stage on. `signoff/pending` is empty.
+The RTL of `rtl/` is frozen at commit `7871267` and is release 1.1's. Release
+1.2 changes only the register-port handshake, by `eco/regport.patch`, and
+carries it into release 1.1's routed layout as a functional ECO. Release 1.2
+is not signed off: whole run 8 ends SIGNOFF OPEN on one goal, as
+`signoff/pending` states.
 
-Closed: the specification, interface and algorithm documents and the review
-table, with the run that covers each finding on the final layout; the
-reference model; the RTL at 16 digits per pass; the testbench (ten runs,
-passing on the RTL and on the synthesized and final netlists); coverage and
-mutants; constraints for both modes; synthesis, floorplan, scan (12 chains),
-clock trees, routing with a design-rule and timing ECO, GDS; the clock
-insertion window over a clock slew of 10 to 50 ps at the pins, in the layout
-and in the models; the clock, floorplan, cell-share and insertion checks; the
-scan shift simulation (SCAN PASS, 12 chains) and the four-state reset check
-(XCHECK PASS) on the final netlist;
-equivalence of the routed netlist with the RTL; whole sign-off run 7 with
-SIGNOFF PASS; the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF,
-netlist, SPEF, SDC) with the arc and pin checks.
+Closed in release 1.2: the handshake change after a design review (R4-1 to
+R4-3) and a proof finding (R4-4); the `reset_overlap` runs at `reg_clk`
+periods of 10, 3, 2, 0.907, 0.851 and 0.3 ns with reset pulses between clock
+edges, which pass on the patched RTL and fail on release 1.1's at every
+period but 10 ns; the twelve bench runs, coverage and mutants on the patched
+copy; the netlist patch and the layout ECO, with no release cell moved or
+resized and the frozen check passing; scan shift, the four-state reset check
+and equivalence on the patched netlist; the clock checks and the hand-off
+views with their arc, pin and insertion checks.
 
 Open:
 
-- Mutants 24, 105 and 108 survive the sign-off command's draw, which still
-  passes its bar. Mutant 111 is proved equivalent at the ports, and for 105
-  only the values used at each multiplier start are proved
-  (`runs/verification.rst`).
-- With both resets pulsed close together, the register port can return the
-  data of the previous request when the `reg_clk` period is below about
-  5.1 ns. The run `reset_overlap` shows it at 3 ns and 2 ns and passes at the
-  specified 10 ns; the Interface states the bound, and a complete fix is
-  open.
+- The ECO goal `nets_rerouted` is missed: 1,727 against the 1,500 that the
+  specification derived from the patch's size before the ECO ran. The
+  derivation undercounted the release nets whose pins the patch changes
+  (568, not 154); 75 nets were rerouted only as neighbours
+  (`runs/eco_regport.rst`).
+- With both resets pulsed close together and `reg_clk` as fast as `clk`, an
+  unbounded proof still finds a trace in which a request finishes on the
+  acknowledge of one that the resets withdrew. The handshake is proved for
+  `reg_clk` periods of two to twelve `clk` periods in any phase, so the
+  Interface's bound for close resets went from 5.1 ns to 1.7 ns rather than
+  away. Every testbench run down to 0.3 ns passes.
+- Mutants 24, 105 and 108 survive the sign-off command's draw, which passes
+  its bar. Mutant 108 is proved equivalent only within the bound above, and
+  mutant 97 is caught by a new core-reset loop that relies on the bench's
+  2 ns `reg_clk` (`runs/verification.rst`, section 8).
+- The twelve bench runs take 45 to 52 s together on a loaded machine, over the
+  40 s that the sign-off command advises.
 - 25 of the tree builder's own BUFx12 and one SRAM feed buffer drive less
   than the first load point of their delay tables, so the timer and the
   models extrapolate their delays (`make report-clock-loads`). The falling
-  clock tree paths reach 394.6 ps at SS; only the rising edge captures.
+  clock tree paths reach 398.7 ps at SS; only the rising edge captures.
 - The models cover the functional mode only, and the LEF abstract carries no
   antenna values.
 - Scan capture is not simulated, and gate-level runs are at zero delay.
-- DRC ran on sampled windows (36 of the die's 176 in run 7), and ASAP7 has no
-  LVS deck (the GDS was traced to the cells' pins). Figures that rest on the
-  typical-only SRAM view (paths through the SRAMs, power, IR drop) are
-  estimates.
+- DRC ran on sampled windows, and ASAP7 has no LVS deck (the GDS was traced
+  to the cells' pins). Figures that rest on the typical-only SRAM view (paths
+  through the SRAMs, power, IR drop) are estimates.
+- CI runs the patched copy's function checks but not the ECO's layout stage,
+  which with the netlist patch's 15 minutes does not fit its 30-minute aim.
 
 ## Building and testing
 
@@ -121,28 +143,34 @@ The test command, which continuous integration runs, is:
 
     bash scripts/ci.sh
 
-It passed all six steps in a fresh clone with an empty home folder at commit
-`b747700` (`.ci/run`, 35 minutes), the views' insertion check among them.
-
-It runs the model and unit tests, the sign-off command's function checks
-(lock, design, bench, coverage, mutants), the flow to the final layout, the
-floorplan, cell and clock checks, the sign-off command's early run on the
-placed layout and its constraint, layout and slack checks on the final one,
-the equivalence of the routed netlist with the RTL, the hand-off views with
-their arc and pin checks, the proofs on two mutants and the overlapping-reset
-run.
+It runs the model and unit tests, release 1.1's lock, design and bench
+checks, the patched copy's function checks with the ECO configuration (lock,
+design, bench, coverage, mutants) and register unit tests, the proofs on
+three mutants, the overlapping-reset runs on the patched RTL, the flow to
+release 1.1's final layout with its floorplan, cell and clock checks, the
+sign-off command's early run and its constraint, layout and slack checks,
+the hand-off views with their checks, and the equivalence of the routed
+netlist with the RTL. It was last run in full with an empty home folder at
+commit `b747700` (release 1.1); the version for release 1.2 has not yet run in
+a fresh clone.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
-and `final`; each reruns only when the content of its inputs changes.
-`make signoff` rebuilds everything and runs the whole sign-off and the
-project's own checks. `make views` writes the hand-off views of the final
-layout to `build/views/`, and `make check-arcs` and `make check-pins` check
-them. `make report-paths` and `make report-cells` give the worst paths and
-the cells that the layout inserted, and `make check-insertion` and
+and `final`; each reruns only when the content of its inputs changes. The
+release 1.2 patch has `make patch-copy`, `patch-synth`, `patch-netlist` and
+`patch-final` (in `build/patch/`), `make patch-checks` for the clock, scan,
+reset and equivalence checks of the patched layout, `make patch-views` for
+its views and their checks, `make report-patch-changes` for its changes
+against release 1.1, and `make patch-frozen` to write the frozen table of
+its sign-off configuration from the ECO's report. `make signoff` rebuilds
+everything and signs off release 1.2; `make signoff-base` signs off release
+1.1. `make views` writes the hand-off views of release 1.1's final layout to
+`build/views/`, and `make check-arcs` and `make check-pins` check them.
+`make report-paths` and `make report-cells` give the worst paths and the
+cells that the layout inserted, and `make check-insertion` and
 `make report-clock-loads` the models' clock insertion over the slew range and
-the clock buffers loaded under their delay tables. `make scan-sim` and `make xcheck` run the scan shift and
-four-state reset simulations of a netlist. Outputs go to `build/`, a local
-folder outside the repository.
+the clock buffers loaded under their delay tables. `make scan-sim` and
+`make xcheck` run the scan shift and four-state reset simulations of a
+netlist. Outputs go to `build/`, a local folder outside the repository.
 
 ## Documents
 
