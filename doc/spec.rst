@@ -617,6 +617,11 @@ Figure               Derivation                                  Bound
                      + 2 x 1 for the chains)
 ===================  ==========================================  =====
 
+The goals were fixed before the layout ECO ran. Its results showed that the
+sign-off command's figures leave fill cells out, so the fill terms were not
+needed, and that the new cones load 568 release nets rather than the 154
+rewired inputs counted above, so the rerouted-net goal is missed (1,727).
+
 Besides these, the release's limits hold unchanged for the patched layout:
 setup at SS at 851 ps, hold at every corner, scan shift, insertion delay of
 305 ps to 375 ps over clock pin slews of 10 ps to 50 ps, skew, port registers

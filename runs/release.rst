@@ -13,16 +13,84 @@ from an empty build folder and signs it off. The table below lists them.
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
+1.2      ``9183447``  register-port handshake re-linked by a flush    SIGNOFF OPEN, 29 passed, open:
+                      after either reset, as an ECO on release 1.1    goals (``nets_rerouted``)
 1.1      ``452c236``  clock trees re-centred over a clock slew of     SIGNOFF PASS, 28 passed, 6 not
                       10 to 50 ps at the pins                         applicable
 1.0      ``4a16212``  first release                                   SIGNOFF PASS, 29 passed, 5 not
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Run
+-------
+
+Release 1.2 is commit ``9183447``. Its ``make signoff`` builds release 1.1,
+applies the register-port patch to a copy, synthesizes it, writes the netlist
+patch, runs the layout ECO and the release's final stage on the patched
+database, runs the project's checks of the patched layout and then the whole
+sign-off of ``signoff/dfdiv_eco.toml``. The repository was cloned into a new
+folder beside the locked limits on 2026-12-21, with an empty build folder (a
+link to a new folder under ``/var/cache``) and an empty home folder. The
+build and the checks, that is ``make final check-floorplan check-cells
+patch-final patch-checks check-patch-frozen``, ran at commit ``2b17026`` in 20
+minutes. The clone was then moved to ``9183447``, which changes only the run
+record and the text of ``signoff/pending``, and ``make signoff`` rebuilt
+nothing, ran the project's checks again and then the sign-off. A first try of
+it stopped before the sign-off, because another sign-off run of the project
+was under way on the machine and ``make signoff`` refuses to start a second.
+
+The clone's final layout of release 1.1 is byte-identical to the one that
+release 1.1 signed off, and its netlist patch and patched DEF are
+byte-identical to those of whole run 8.
+
+``make signoff`` took 49 minutes and ended with exit 0 and SIGNOFF OPEN: 29
+checks passed, the goals check is open on ``nets_rerouted`` as
+``signoff/pending`` lists it, and antenna, rebuilt, levels and faults were not
+applicable. The lock check passed in the clone. The record check compared all
+18 figures with ``signoff.csv``, written by whole run 8, and passed. The
+verdict list is in ``release12_signoff.txt``, and its last lines read::
+
+  OPEN  goals        6 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN dfdiv-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of whole run 8: setup at SS +19.4 ps, hold at FF
++10.0 ps, 65,531 synthesized cells, power 32.38 mW.
+
+1.2 Own checks in the same run
+------------------------------
+
+The table below gives the project's own checks of the release run.
+
+=========================  =================================================
+Check                      Result
+=========================  =================================================
+``check-floorplan``        0 failed
+``check-cells``            SLVT 29.3 % synthesized, 26.9 % placed (release
+                           1.1)
+``patch-check-clocks``     CLOCK CHECK PASSED; 327.5 to 362.2 ps at SS over
+                           slews of 10, 30 and 50 ps
+``patch-scan-sim``         SCAN PASS, 12 chains, chain 3 with 636 flops and
+                           chain 11 with 73
+``patch-xcheck``           XCHECK PASS
+``patch-equiv``            EQUIVALENT (exit 0), routed netlist against the
+                           patched RTL
+``check-patch-frozen``     the committed frozen table equals the one written
+                           from the ECO's report
+=========================  =================================================
+
+The views of the patched layout and their checks were run on the layout of
+whole run 8 (``eco_regport.rst``), which the clone rebuilt byte for byte, and
+not again in the clone.
+
+2 Release 1.1
+=============
+
+2.1 Run
 -------
 
 Release 1.1 is commit ``452c236``. The repository was cloned into a new
@@ -51,7 +119,7 @@ final DEF is byte-identical to that of run 7, its GDS has the same cells and
 shapes (``strmcmp``, exit 0), and its LEF abstract, netlist and three Liberty
 models are byte-identical to those built from the layout of run 7.
 
-1.2 Own checks in the same run
+2.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -73,10 +141,10 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
@@ -107,7 +175,7 @@ clone is byte-identical to that of run 5, its GDS has the same cells and
 shapes (``strmcmp``), and the LEF abstract and the three Liberty models are
 byte-identical to those built from the layout of run 5.
 
-2.2 Own checks in the same run
+3.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -131,7 +199,7 @@ branches (411 of 414). The mutants check caught 29 of 30 mutants and 17 of
 20 control mutants, with two further control mutants proved equivalent by the
 command.
 
-2.3 Liberty excerpts
+3.3 Liberty excerpts
 --------------------
 
 The models of the release 1.0 run were byte-identical to those built from

@@ -39,7 +39,7 @@ release 1.1, then the ECO, and signs off the patched layout with
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
-| 1.2 | `9183447` | register-port handshake re-linked by a flush after either reset, as an ECO on release 1.1 | SIGNOFF OPEN, 28 checks passed, open: goal `nets_rerouted` (`runs/release.rst`) |
+| 1.2 | `9183447` | register-port handshake re-linked by a flush after either reset, as an ECO on release 1.1 | SIGNOFF OPEN, 29 checks passed (record 18 of 18 equal to run 8), open: goal `nets_rerouted` (`runs/release.rst`) |
 | 1.1 | `452c236` | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | SIGNOFF PASS, 28 checks passed, 6 not applicable (`runs/release.rst`) |
 | 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable (`runs/release.rst`) |
 
@@ -151,8 +151,11 @@ release 1.1's final layout with its floorplan, cell and clock checks, the
 sign-off command's early run and its constraint, layout and slack checks,
 the hand-off views with their checks, and the equivalence of the routed
 netlist with the RTL. It was last run in full with an empty home folder at
-commit `b747700` (release 1.1); the version for release 1.2 has not yet run in
-a fresh clone.
+commit `b747700` (release 1.1). Of the version for release 1.2, the new steps
+(patch copy, register unit tests on the copy, the ECO configuration's function
+checks, the three proofs and the overlapping-reset runs) passed in a fresh
+clone at commit `ef320b0` with an empty home folder; the whole of `.ci/run`
+has not run since release 1.1.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 and `final`; each reruns only when the content of its inputs changes. The
