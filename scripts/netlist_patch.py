@@ -1677,6 +1677,34 @@ class Patch:
 
 
 # ----------------------------------------------------------------------------
+# Release nets that the patch touches
+# ----------------------------------------------------------------------------
+
+# A release net is removed when its driver is deleted, and changes its pins
+# when it gains or loses a load. Clock and scan nets of the new flops are
+# joined in the layout and are not counted here.
+def release_nets(layout, patch):
+    created = set(patch.nets)
+    gone = {name for name, master in patch.deleted} | {name for name, master in patch.deleted_flops}
+    removed = set()
+    touched = set()
+    for name in gone:
+        instance = layout.instances[name]
+        for pin in layout.output_pins(instance):
+            if instance.pins.get(pin) is not None:
+                removed.add(instance.pins[pin])
+        for pin in layout.input_pins(instance):
+            touched.add(instance.pins.get(pin))
+    for name, pin in patch.disconnects:
+        touched.add(layout.instances[name].pins.get(pin))
+    for name, pin, net in patch.connects:
+        if net not in created:
+            touched.add(net)
+    touched -= removed | created | {None} | set(CONSTANTS)
+    return removed, touched
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -1878,6 +1906,7 @@ def main():
             log("%d sinks read a removed flop and are patched too" % len(forced))
 
         lines = write_tcl(options.tcl, patch)
+        removed_nets, touched_nets = release_nets(layout.netlist, patch)
         counts = [
             ("changed sinks", len(patched - fresh)),
             ("  of them forced by removed flops", len(forced - changed)),
@@ -1888,6 +1917,8 @@ def main():
             ("nets created", len(patch.nets)),
             ("pins disconnected", len(patch.disconnects)),
             ("pins connected", len(patch.connects)),
+            ("release nets removed", len(removed_nets)),
+            ("release nets with changed pins", len(touched_nets)),
             ("Tcl lines", lines),
         ]
         write_report(options.report, options, result, patch, patched, forced, counts, time.time() - start)
