@@ -27,9 +27,13 @@ plan. R3-1 to R3-3 come from a reading of the changed clock structure, which
 re-centres the insertion delay over a clock slew range of 10 ps to 50 ps.
 R4-1 to R4-3 come from a reading of the register-port handshake of release
 1.2, given the failing reset-overlap traces of release 1.1 and the Interface,
-before its RTL was written, and R4-4 from a proof on its RTL. The table below
-gives each finding with its severity, its fix or the reason for none, and the
-test or run that covers it.
+before its RTL was written, and R4-4 from a proof on its RTL. Because R4-4
+was fixed only for a ``reg_clk`` of at least two ``clk`` periods, the flush
+was redesigned as a toggled tag, and R5-1 to R5-3 come from a reading of that
+design, given the proof traces and the Interface, before its RTL was written.
+R5-4 comes from a proof on its RTL. The table below gives each finding with
+its severity, its fix or the reason for none, and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +270,54 @@ test or run that covers it.
        it before a slow ``reg_clk`` had raised the flush for that reset.
      - The proofs on mutant 108 with ``reg_clk`` free, bench run
        ``reset_overlap`` at six ``reg_clk`` periods.
+   * - R5-1
+     - high
+     - With ``reg_clk`` at a tenth of ``clk``, a second ``reg_rst_n`` pulse
+       during a flush loaded the tag with zero while its toggle to one was
+       still in flight. The port linked on the echo of the first change and
+       raised a request, and the core, which still had the zero and then the
+       one to echo, waited for the request to fall while the request waited
+       for the core.
+     - The register reset loads the tag from the inverted echo, so it starts
+       a flush only when none is open and at most one change of the tag is
+       ever in flight.
+     - Bench run ``reset_overlap`` at 0.3 ns, the response proof.
+   * - R5-2
+     - high
+     - The core reset clears the echo two ``clk`` edges after
+       ``core_in_reset`` falls. A fast register side that had already seen
+       the reset end toggled the tag against the echo from before the reset
+       and then linked on the value that the reset made. The same lock as in
+       R5-1 followed.
+     - ``core_reset_seen`` is set over the core's whole reset span, up to the
+       release of its synchronous reset, and is released through two
+       ``reg_clk`` stages. The echo synchronizer is held clear while it is
+       set, so the register side sees only echoes made after the reset.
+     - Bench runs ``core_reset`` and ``reset_overlap``, the proofs on mutant
+       108 and the response proof.
+   * - R5-3
+     - low
+     - The reason given for ``core_reset_seen`` no longer matches its role,
+       and after a register reset that finds the tag at one the port needs
+       two round trips rather than one.
+     - The crossing reasons of the release 1.2 configuration describe the
+       new scheme, and the first-access bound of the Interface (30 ``clk``
+       and 16 ``reg_clk`` cycles) is kept.
+     - Sign-off check crossings on the patched layout, ``reset_overlap`` at
+       the ``clk`` period.
+   * - R5-4
+     - high
+     - Found after the RTL was written, by the unbounded proof of mutant 108
+       with ``test_mode`` at 0. A register reset during a core reset loaded
+       the tag from an echo that still showed its value from before the
+       core reset, and once the echo synchronizer was cleared, loaded it
+       again, so two changes of the tag were in flight. The port linked on a
+       stale echo, and a later request finished on the acknowledge of a
+       withdrawn one.
+     - While a core reset is seen, the register reset loads the tag with one.
+       The core leaves its reset with the echo at zero and sees at most that
+       one change.
+     - The proofs on mutant 108 with ``reg_clk`` free.
 
 ==============================
 Coverage on the final layout

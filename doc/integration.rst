@@ -171,9 +171,9 @@ the unit into use in the steps below.
 A reset of the core domain alone clears ENABLE and PARITY_ERRORS, drops the
 operation in flight and keeps the tables. Firmware then repeats step 5 only. A
 reset of the register domain alone does not disturb the core, and nothing
-needs to be repeated. When both resets can fall close together, the register
-port is specified for a ``reg_clk`` period of at least two ``clk`` periods
-(Interface, section Resets).
+needs to be repeated. The register port keeps its reset outcomes for any
+order of the two resets and any ``reg_clk`` period (Interface, section
+Resets).
 
 ============
 Table load

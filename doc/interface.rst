@@ -404,12 +404,8 @@ In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
 while its pin is low.
 
 The register port keeps these outcomes for any order, length and overlap of
-the two reset pulses, including pulses that contain no clock edge, with a
-``reg_clk`` period of at least two ``clk`` periods (1.7 ns) in any phase to
-``clk``. The specified 10 ns meets this. With a shorter period the outcomes
-were kept in every testbench run down to 0.3 ns, but a request made just
-after a close pair of resets can still return the data of a request withdrawn
-by them.
+the two reset pulses, including pulses that contain no clock edge, and for any
+``reg_clk`` period in any phase to ``clk``.
 
 =================================
 Concurrent requests

@@ -162,44 +162,53 @@ side performs the access once, on the rising edge of its synchronized
 request, and the register side raises a new request only after it has seen
 the acknowledge low.
 
-A second four-phase pair re-links the handshake after either reset. A
+A flush re-links the handshake after either reset. Its tag ``hs_flush`` is a
+level that the register side toggles to start a flush, and the core side
+copies the synchronized tag to its echo ``hs_flushed`` once it is idle, with
+no table access under way, its acknowledge low and the request withdrawn. The
+core side takes no request while the tag and its echo differ. A
 register-domain reset, or a core reset seen by the register side's flag
-``core_reset_seen``, withdraws the request and makes a flush due. The register
-side raises ``hs_flush`` only while it sees the echo ``hs_flushed`` low, and
-holds it until the echo comes, so that each flush meets its own echo. With
-both domains in reset the flush is raised at once, which also gives it a
-defined value at power-up. The core side takes no request while the
-synchronized flush or its echo is high. It raises the echo once it is idle,
-with no table access under way, its acknowledge low and the request withdrawn,
-and drops it when the flush falls. Neither the echo nor the flush synchronizer
-has a reset. The register side drops the flush when it sees the echo, and
-raises requests again only after it has seen the echo fall with the
-acknowledge low. Nothing that the core took before the flush can then answer a
-request raised after it. A request that the requester still holds is raised
-again after the flush, and an access repeated after a core reset does no harm,
-because no register has a read side effect.
+``core_reset_seen``, withdraws the request and makes a flush due. The
+register side starts a flush only when it sees the echo equal to the tag, so
+at most one change of the tag is in flight and no echo can stand for a later
+tag. It raises requests again once a flush started after the last reset has
+been echoed and the acknowledge is low. Nothing that the core took before the
+flush can then answer a request raised after it. A request that the requester
+still holds is raised again after the flush, and an access repeated after a
+core reset does no harm, because no register has a read side effect.
 
-A proof over all reset sequences shows this for a ``reg_clk`` period of two to
-twelve ``clk`` periods in any phase (Mutants, coverage, scan shift and reset checks, section 8). With
-``reg_clk`` as fast as ``clk``, the flush raised at once under both resets can
-still meet the echo of the flush before it, and a later request can then
-finish on the acknowledge of a withdrawn one. The Interface therefore keeps a
-bound of two ``clk`` periods on ``reg_clk`` when both resets can fall close
-together.
+The register reset starts a flush at once by loading the tag from the
+inverted echo, which also gives the tag a value at power-up. While a core
+reset is seen it loads the tag with one instead, because the echo may still
+show its value from before that reset. The core reset clears the echo.
+``core_reset_seen`` is set asynchronously over the core's whole reset span,
+from the fall of ``rst_n`` to the release of the core's synchronous reset, and
+released through two ``reg_clk`` stages. The span is the OR of the pin and the
+three flops of the core's reset synchronizer and pipeline, which fall at
+different edges, so it has no glitch. While the flag is set, the port restarts
+at every edge, ``reg_ack`` is held low and the echo synchronizer is held clear,
+so that the register side sees only echoes made after the core reset.
+
+A proof over all reset sequences with ``reg_clk`` free in every step shows that
+every acknowledged read returns its own word, and a second proof shows that
+a held request is acknowledged within the Interface's bound for a
+``reg_clk`` of one to four ``clk`` periods (Mutants, coverage, scan shift and
+reset checks, section 8).
 
 The table below gives the handshake registers.
 
-=============================  =======  ========  =========================================
-Register                       Clock    Reset     Function
-=============================  =======  ========  =========================================
-``u_regport.hs_req``           reg_clk  0         request level, withdrawn by either reset
-``u_regport.hs_flush``         reg_clk  raised    flush level, raised while the echo is low
-``u_regport.flush_due``        reg_clk  set       flush owed while the echo is still high
-``u_regport.linked``           reg_clk  0         requests allowed after a completed flush
-``u_regport.core_reset_seen``  reg_clk  1, async  core reset seen, holds ``reg_ack`` low
-``u_regbank.hs_ack``           clk      0         acknowledge level
-``u_regbank.hs_flushed``       clk      none      flush echo
-=============================  =======  ========  =========================================
+=================================  =======  ========  =========================================
+Register                           Clock    Reset     Function
+=================================  =======  ========  =========================================
+``u_regport.hs_req``               reg_clk  0         request level, withdrawn by either reset
+``u_regport.hs_flush``             reg_clk  see text  flush tag, toggled to start a flush
+``u_regport.flush_due``            reg_clk  1         flush owed after a reset
+``u_regport.linked``               reg_clk  0         requests allowed after a completed flush
+``u_regport.core_reset_stage``     reg_clk  1, async  first stage of the core reset's release
+``u_regport.core_reset_seen``      reg_clk  1, async  core reset seen, restarts the port
+``u_regbank.hs_ack``               clk      0         acknowledge level
+``u_regbank.hs_flushed``           clk      0         flush echo
+=================================  =======  ========  =========================================
 
 Scan
 ====
@@ -579,48 +588,60 @@ The netlist difference below was taken from the synthesized copy against the
 synthesized and routed netlists of release 1.1 before the layout ECO ran.
 Synthesis is not local, so every register whose cone differs in structure was
 compared by function, and only those whose next state changed are patched.
+The release nets are counted on the routed netlist.
 
-==========================================  =====
-Item                                        Count
-==========================================  =====
-Register inputs rewired                     154
-Gates added                                 590
-Flops added, scan                           4
-Flops added, synchronizer stages            4
-Gates removed                               444
-Flops removed (``u_regport.abandoned``)     1
-==========================================  =====
+==============================================  =====
+Item                                            Count
+==============================================  =====
+Register inputs rewired                         155
+Gates added                                     608
+Flops added, scan                               4
+Flops added, synchronizer and reset stages      5
+Gates removed                                   444
+Flops removed (``u_regport.abandoned``)         1
+Nets made                                       617
+Release nets removed                            445
+Release nets whose loads change                 564
+Register-port inputs that the new cones load    37
+==============================================  =====
 
 The scan flops ``u_regport.hs_flush``, ``flush_due`` and ``linked`` join
 chain 11 and ``u_regport.abandoned`` leaves it, so chain 11 holds 73 flops
-against 71 in release 1.1. ``u_regbank.hs_flushed`` joins the ``clk`` chain
-of its nearest flop, which then holds one flop more than in release 1.1. The
-other chains keep their lengths of 635 and 636.
+against 71 in release 1.1. ``u_regport.core_reset_stage`` has an
+asynchronous set and stays off the chains. ``u_regbank.hs_flushed`` joins the
+``clk`` chain of its nearest flop, which then holds one flop more than in
+release 1.1. The other chains keep their lengths of 635 and 636.
 
 ECO targets
 ===========
 
 The layout ECO is held to the goals below, which follow from the patch size.
-A filler or decap cell counts as a cell. Each added or removed cell can
-displace or leave at most two fill cells at each of its ends, and the hold and
-slew repair of the new paths can add at most one buffer for each rewired input
-and new flop.
+Each register-port input that the new cones load gets a buffer of its own in
+the ECO, which adds a cell and a net and changes the port net. Each new flop
+joins a clock leaf net, and each new scan flop splits a chain net. The hold
+and slew repair of the new paths can add at most one buffer for each rewired
+input and new flop (164), each with a net of its own. The router also
+reroutes release nets that only lie next to the new wiring. The first ECO of
+this release, with a level flush, rerouted 75 such nets for 1,652 that it
+changed, and the bound allows for 10 %.
 
-===================  ==========================================  =====
-Figure               Derivation                                  Bound
-===================  ==========================================  =====
-``cells_moved``      release cells are held in place             0
-``cells_resized``    release cells are not sized                 0
-``cells_added``      598 + 162 repair + 2 x (598 + 162 + 445)    3,170
-``cells_removed``    445 + 2 x (598 + 162)                       1,965
-``nets_rerouted``    1.25 x (598 made + 154 rewired + 445 swept  1,500
-                     + 2 x 1 for the chains)
-===================  ==========================================  =====
+===================  ==================================================  =====
+Figure               Derivation                                          Bound
+===================  ==================================================  =====
+``cells_moved``      release cells are held in place                     0
+``cells_resized``    release cells are not sized                         0
+``cells_added``      608 + 9 flops + 37 port buffers + 164 repair        818
+``cells_removed``    444 + 1 flop                                        445
+``nets_rerouted``    1.1 x (617 made + 445 removed + 564 changed         2,030
+                     + 37 port + 9 clock + 9 scan + 164 repair)
+===================  ==================================================  =====
 
-The goals were fixed before the layout ECO ran. Its results showed that the
-sign-off command's figures leave fill cells out, so the fill terms were not
-needed, and that the new cones load 568 release nets rather than the 154
-rewired inputs counted above, so the rerouted-net goal is missed (1,727).
+The goals were fixed before the layout ECO of this patch ran. The first ECO
+of the release, with the level flush, was held to goals derived in the same
+way but with only the rewired register inputs counted among the changed
+release nets, and missed ``nets_rerouted`` (1,727 against 1,500) because its
+new cones loaded 568 release nets. The count of changed release nets is now
+taken from the netlist patch.
 
 Besides these, the release's limits hold unchanged for the patched layout:
 setup at SS at 851 ps, hold at every corner, scan shift, insertion delay of

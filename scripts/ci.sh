@@ -55,10 +55,11 @@ step signoff-function signoff run signoff/dfdiv_eco.toml --only lock,design,benc
 # Proofs on mutant survivors
 # ----------------------------------------------------------------------------
 
-# 108-bounded proves the read data register's load condition for reg_clk
-# periods of two to twelve clk periods; 108 with reg_clk free fails, which
-# the verification record lists, and is not run here.
-step mutant-proofs python3 build/patch/src/tests/mutants/prove.py 111 105 108-bounded \
+# 108-func proves the read data register's load condition with reg_clk free
+# and test_mode at 0, and link that the core holds no flush while the port
+# is linked. 108 with test_mode free too fails, which the verification
+# record lists, and is not run here.
+step mutant-proofs python3 build/patch/src/tests/mutants/prove.py 111 105 108-func link \
   --work build/mutants/proofs
 
 # ----------------------------------------------------------------------------
