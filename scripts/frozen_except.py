@@ -44,8 +44,10 @@ for name in ("Removed cells", "Added cells"):
         sys.exit(f"frozen_except: {name} lists {len(sections[name]['cells'])} cells, "
                  f"the heading says {sections[name]['count']}")
 
+# Every clocked master of the library: flops with and without scan or an
+# asynchronous set and reset, latches and clock gates
 def is_flop(master):
-    return master.startswith(("SDFH", "DFFHQN"))
+    return master.startswith(("SDF", "DFF", "DHL", "DLL", "ICG"))
 
 removed = [name for name, _ in sections["Removed cells"]["cells"]]
 flops = sorted({name for name, master in sections["Added cells"]["cells"] if is_flop(master)} |
