@@ -78,7 +78,11 @@ PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_DI
 
 .PHONY: patch-equiv patch-xcheck patch-views patch-checks
 
+# PATCH_KEEP names the route and synthesis results as old files, so make
+# can't see that they are newer than the netlist and synthesis stages that
+# equivalence reads. Those are written again on every run.
 patch-equiv: $(PATCH_DIR)/route/5_route.odb
+	rm -rf $(PATCH_DIR)/equiv/in/dfdiv_routed.v $(PATCH_DIR)/equiv/in/stages
 	$(PATCH_MAKE) equiv
 
 patch-xcheck: $(PATCH_DIR)/final/6_final.odb
