@@ -78,7 +78,7 @@ reason = "four-phase handshake levels, each taken into the other clock by a two-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regport.hs_flush", "u_regbank.hs_flushed"]
-reason = "four-phase flush levels that re-link the handshake after either reset, each taken into the other clock by a two-flop synchronizer"
+reason = "flush tag, toggled by the register side after either reset, and its echo from the core, each taken into the other clock by a two-flop synchronizer; the tag changes again only after its echo has been seen"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,9 +93,9 @@ reason = "held constant while hs_ack is high and loaded only after the synchroni
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "u_core_reset.release_stage2"]
-to     = ["u_regport.core_reset_seen"]
-reason = "the core reset sets this reg_clk flag asynchronously; the flag holds back reg_ack and starts a flush, and it is cleared synchronously when the core echoes that flush, which it can do only after leaving reset; either value at the edge where it is set gives a legal outcome and the flag is steady from the next reg_clk edge, so its release needs no synchronizer"
+from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1", "u_core_reset.pipeline_stage2"]
+to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
+reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port, holds reg_ack low and clears the echo synchronizer, changes only at reg_clk edges after the first"
 
 [[crossing]]
 scheme = "other"
@@ -141,12 +141,12 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 3170
+max    = 818
 
 [[goal]]
 figure = "cells_removed"
-max    = 1965
+max    = 445
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 2030
