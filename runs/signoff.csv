@@ -16,18 +16,18 @@ dfdiv,synth_cells,65318
 dfdiv,timed_endpoints,29294
 dfdiv,wire_length_um,408399
 dfdiv-eco,bench_div128_cycles,70
-dfdiv-eco,bench_workload_end_ns,23558
-dfdiv-eco,bench_workload_start_ns,13584
-dfdiv-eco,cell_area_um2,9443.68
+dfdiv-eco,bench_workload_end_ns,23564
+dfdiv-eco,bench_workload_start_ns,13590
+dfdiv-eco,cell_area_um2,9445.89
 dfdiv-eco,core_area_um2,15077.9
 dfdiv-eco,die_area_um2,15624.4
-dfdiv-eco,excepted_endpoints,1280
+dfdiv-eco,excepted_endpoints,1288
 dfdiv-eco,exceptions,20
-dfdiv-eco,hold_slack_ns,0.010048
+dfdiv-eco,hold_slack_ns,0.010196
 dfdiv-eco,max_delays_ns,10.851
 dfdiv-eco,period_ns,0.851
-dfdiv-eco,power_mw,32.3789
-dfdiv-eco,setup_slack_ns,0.019366
-dfdiv-eco,synth_cells,65531
-dfdiv-eco,timed_endpoints,29314
-dfdiv-eco,wire_length_um,419737
+dfdiv-eco,power_mw,32.3822
+dfdiv-eco,setup_slack_ns,0.019388
+dfdiv-eco,synth_cells,65114
+dfdiv-eco,timed_endpoints,29316
+dfdiv-eco,wire_length_um,421214
