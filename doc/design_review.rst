@@ -326,8 +326,9 @@ Coverage on the final layout
 The table below names, for each finding, the test or run that covers it on
 the final layout and its result. For DR-1 to R2-2 that is the layout of
 commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, for R3-1 to
-R3-3 the layout of release 1.1 (commit ``0bb4b5a``), and for R4-1 to R4-4 the
-patched layout of release 1.2 and whole run 8. Bench runs are named by their
+R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
+first patched layout of release 1.2 and whole run 8, and for R5-1 to R5-4 the
+patched layout of the flush tag and whole run 9. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 
@@ -419,5 +420,21 @@ gate-level check on the synthesized and final netlists of run 5.
    * - R4-4
      - Proofs on mutant 108 of the patched RTL
      - proved for ``reg_clk`` periods of two to twelve ``clk`` periods; with
-       ``reg_clk`` as fast as ``clk`` a trace still finishes a request on
-       another's acknowledge (listed open)
+       ``reg_clk`` as fast as ``clk`` a trace still finished a request on
+       another's acknowledge, so the level flush was replaced by the tag
+       (R5-1 to R5-4)
+   * - R5-1
+     - ``reset_overlap`` at 0.3 ns and 0.851 ns, proof ``link``
+     - pass, 6888 and 7776 trials; ``link`` proved
+   * - R5-2
+     - Bench runs ``core_reset`` and ``reset_overlap``, proofs ``link`` and
+       108-func, with ``reg_clk`` free
+     - pass; both proved
+   * - R5-3
+     - Sign-off check crossings in whole run 9, ``reset_overlap`` at the
+       ``clk`` period
+     - pass
+   * - R5-4
+     - Proofs 108-func and ``link`` on the patched RTL, and the control of
+       ``link``, which restores the register reset of the first tag design
+     - proved; the control fails

@@ -382,17 +382,22 @@ The runs are repeated with::
 8 Register port of release 1.2
 ==============================
 
-Release 1.2 replaces the handshake's reset handling with a flush pair, as the
-Specification, section Clock-domain crossing, describes. The RTL and test
-change is ``eco/regport.patch``, and every run below was made on the patched
-copy that ``make patch-copy`` writes to ``build/patch/src``. The testbench of
-the copy widens ``reset_overlap``: the register reset begins 1 to 3 plus six
-``clk`` periods' worth of ``reg_clk`` cycles after the first read starts, each
-reset pulse is either shorter than a period of its own clock and placed
-between edges or several periods long, and the ``rst_n`` fall is swept across
-the register reset in both orders. The register-port watchdog follows the
-Interface bound for the first access after a reset, and ``reg_ack`` and
-``reg_rdata`` are checked at zero whenever ``reg_rst_n`` is low.
+Release 1.2 re-links the register-port handshake after either reset with a
+flush tag, as the Specification, section Clock-domain crossing, describes. The
+RTL and test change is ``eco/regport.patch``, and every run below was made on
+the patched copy that ``make patch-copy`` writes to ``build/patch/src``. A
+first design of the release used a level flush pair. Its results are kept in
+the proof table below, and its layout in the ECO record, because they are the
+reason for the tag.
+
+The testbench of the copy widens ``reset_overlap``: the register reset begins
+1 to 3 plus six ``clk`` periods' worth of ``reg_clk`` cycles after the first
+read starts, each reset pulse is either shorter than a period of its own
+clock and placed between edges or several periods long, and the ``rst_n``
+fall is swept across the register reset in both orders. The register-port
+watchdog follows the Interface bound for the first access after a reset, and
+``reg_ack`` and ``reg_rdata`` are checked at zero whenever ``reg_rst_n`` is
+low.
 
 The table below gives the ``reset_overlap`` runs with that testbench on the
 RTL of release 1.1 and of release 1.2. Every failure on release 1.1 is a read
@@ -410,8 +415,9 @@ that returned the word of the read before it.
 0.3 ns                      6888    14                  0
 ==========================  ======  ==================  ==================
 
-The runs are repeated from the project root with the copy's script, which
-builds the bench from the copy's testbench and the RTL folder it is given::
+Each run took 68 s to 76 s. The runs are repeated from the project root with
+the copy's script, which builds the bench from the copy's testbench and the RTL
+folder it is given::
 
   make patch-copy
   bash build/patch/src/tests/mutants/run_bench.sh rtl build/overlap-1.1 \
@@ -420,69 +426,128 @@ builds the bench from the copy's testbench and the RTL folder it is given::
     "+test=reset_overlap +reg_period_ns=3 +verilator+error+limit+100000"
 
 and likewise for the other periods (``+overlap_first_ps=740`` for the shifted
-grid). Two short ``reset_overlap`` runs, at 0.851 ns with a step of 1810 ps
-(774 trials) and at 0.3 ns with six leads and a step of 1610 ps (444
-trials), join the bench list of the copy, which then has twelve runs. On
-release 1.1 they fail 33 and 2 trials.
+grid). The script stops a run after 120 s, so on a loaded machine the longer
+runs are started from its build folder directly. Two short ``reset_overlap``
+runs, at 0.851 ns with a step of 1810 ps (774 trials) and at 0.3 ns with six
+leads and a step of 1610 ps (444 trials), are in the bench list of the copy.
+On release 1.1 they fail 33 and 2 trials.
 
-The sign-off command's function checks were run on the copy with
-``signoff run signoff/dfdiv_eco.toml --only lock,design,bench,coverage,mutants
--j 4``. All five pass. The twelve bench runs took 52 s together on a loaded
-machine, over the 40 s that the command advises. Coverage is 99.61 % of lines
-(1018 of 1022) and 99.29 % of branches (419 of 422). The mutants check catches
-29 of 30 over all modules and 17 of 20 in control logic. The survivors are 24,
-105, 108 and 111, as before the change. Mutant 97 (the reset value of the
-sequencer's gap flag inverted) was no longer caught by the old ``core_reset``
-run, because the ENABLE write after a core reset now waits for a flush and no
-operation could be issued early enough. A loop of 128 rounds was added to
-``core_reset``, which issues an operation 16 to 47 cycles after resets of
-four lengths that follow a decimal128 divide. The mutant's stray multiply then
-meets the new operation's first multiply and the multiplier's own assertion
-fails. The loop catches it at ``reg_clk`` 2 ns, the period of the bench run,
-and not at 5 or 10 ns. The register unit tests (10) pass on the copy.
+The proof harnesses are in the copy's ``tests/mutants/prove.py``. They run
+PDR, which is unbounded, because k-induction stopped at UNKNOWN, and start
+with both resets held for 15 steps, as at power-up. ``clk`` toggles in every
+step. In 108 every other input is free in every step, ``reg_clk`` and both
+resets included. 108-func holds ``test_mode`` at 0, as in functional use, and
+108-bounded gives ``reg_clk`` phases of 2 to 12 steps. ``link`` asserts that
+while the port is linked and no reset is seen, the core's synchronized tag,
+its echo and the register side's tag all agree, so a raised request never
+waits for an echo that in turn waits for the request to fall (the lock of
+R5-1 and R5-2). ``response`` asserts that a request held with both resets
+released is acknowledged within the Interface's first-access bound, with
+``reg_clk`` phases of 1 to 4 steps. 108-bounded, ``link`` and ``response``
+each have a control that must fail. The table below gives the results on
+each version of the release.
 
-The proof harnesses of mutant 108 were rerun on each version of the change
-with ``python3 build/patch/src/tests/mutants/prove.py 108 108-func
-108-bounded``. They now start with both resets held for 15 steps, as at
-power-up, and run PDR, which is unbounded, because k-induction stopped at
-UNKNOWN and the first difference lies deeper than its base case. The table
-below gives the results. ``reg_clk`` is free in every step in 108 and
-108-func, steps between its edges are fixed in the regular harness (one to
-twelve ``clk`` periods), and its phases last 2 to 12 steps in 108-bounded,
-which is a period of two to twelve ``clk`` periods in any phase.
+=========================================  =====================  =======================
+Version                                    Harness                Result
+=========================================  =====================  =======================
+Release 1.1                                108, 108-func          differs at 11, 25 steps
+Level flush, raised at once                108, 108-func          differs at 42, 50 steps
+Level flush, raised at once                108-bounded            proved, control fails
+Level flush, echo set in a core reset      108-bounded            differs at 37 steps
+Level flush, no reset on the echo          108                    differs at 53 steps
+Level flush, dropped by a register reset   108                    differs at 69 steps
+Level flush, held through a register       108, 108-func          differs at 47, 67 steps
+reset
+Level flush, both of the last two          108, 108-func          differs at 50, 77 steps
+Level flush, both of the last two          regular ``reg_clk``    differs at 56 steps
+Level flush, both of the last two          108-bounded            proved (4 min)
+Tag, loaded from the echo in any           108, 108-func          differs at 56, 84 steps
+register reset
+Release 1.2 (tag loaded with one under a   108-func               proved (3 min)
+core reset)
+Release 1.2                                108-bounded            proved (4 min)
+Release 1.2                                108                    differs at 69 steps
+Release 1.2                                link                   proved (3 min)
+Release 1.2                                response               undecided after 60 min
+=========================================  =====================  =======================
 
-=========================================  ===================  =======================
-Version                                    Harness              Result
-=========================================  ===================  =======================
-Release 1.1                                108, 108-func        differs at 11, 25 steps
-First patch (flush raised at once)         108, 108-func        differs at 42, 50 steps
-First patch                                108-bounded          proved, control fails
-Echo set in a core reset                   108-bounded          differs at 37 steps
-Echo and flush synchronizer without reset  108                  differs at 53 steps
-Flush dropped by a register reset          108                  differs at 69 steps
-Flush held through a register reset        108, 108-func        differs at 47, 67 steps
-Release 1.2 (both of the last two)         108, 108-func        differs at 50, 77 steps
-Release 1.2                                regular ``reg_clk``  differs at 56 steps
-Release 1.2                                108-bounded          proved (PDR, 4 min)
-=========================================  ===================  =======================
+In the trace of the first tag design, a register reset during a core reset
+loaded the tag from an echo that still showed its value from before the core
+reset, and loaded it again once the echo synchronizer was cleared, so two
+changes of the tag were in flight and the port linked on a stale echo (R5-4).
+In the trace of 108 on release 1.2, ``test_mode`` changes every few steps and
+moves each domain's reset between its pin and its synchronizer, which
+functional use, with ``test_mode`` held at 0, does not do. 108-func is proved,
+so mutant 108 (110 in the new draw) is equivalent in functional use for any
+``reg_clk``, and the Interface's bound for close resets is removed. The cover
+run of 108-func reaches a state in which the two read data registers differ
+within 100 steps, and the controls of 108-bounded, ``link`` and ``response``
+fail, the control of ``link`` being the register reset of the first tag
+design, so none of the proofs is vacuous. ``response`` did not end: PDR
+reached frame 188 in the hour that the script allows without a trace, and its
+control, with a bound of 20 steps, fails. The lock that it looks for is ruled
+out by ``link`` instead, and by the bench's watchdog in every run.
 
-The cover run of 108-bounded reaches a state in which the two read data
-registers differ, and its control harness, whose shadow loads at the start
-of a request, fails, so the proof is not vacuous. In every trace that fails
-on release 1.2, ``reg_clk`` runs as fast as ``clk``. Both resets fall while
-the echo of a finished flush is still high, the flush that the register side
-raises at once under both resets meets that echo, the port re-links, and the
-echo of the second flush later ends a third one after a request has been
-raised. The core answers the withdrawn request, and the next request
-finishes on that acknowledge. Mutant 108 therefore stays a survivor: it is
-proved equivalent for ``reg_clk`` periods of two to twelve ``clk`` periods,
-and it is not equivalent at shorter periods, where the design itself can
-still return the wrong word. The Interface keeps a bound of two ``clk``
-periods for close resets.
+The proofs are repeated with ``python3 build/patch/src/tests/mutants/prove.py
+108 108-func 108-bounded link response``, the controls with
+``108-bounded-control link-control response-control``, and the cover run with
+``108-func --cover --depth 100``.
+
+The sign-off command's function checks judge the copy in whole run 9
+(``signoff run signoff/dfdiv_eco.toml -j 8 --record``): lock, design, bench
+(twelve runs), coverage and mutants pass, as do the gate-level runs. Coverage
+is 99.61 % of lines and 99.29 % of branches. A first draw on the tag RTL, with
+the bench of the level flush, left mutants 8 (the test-mode term of the core's
+reset span stuck at zero) and 101 (the tag's toggle stuck at one) alive beside
+24, 107 and 110. Two cases, written from the Interface without the RTL, were
+added to the ``test_mode`` run. A read held while ``rst_n`` falls 1 to 6
+``reg_clk`` cycles after the request must be acknowledged once, after the
+reset, and no ``reg_ack`` may come while ``rst_n`` is low in test mode. A
+bridge reads a table word, ID and a second table word back to back while
+``rst_n`` pulses low inside one ``clk`` cycle, with no ``clk`` edge in the
+pulse, so the register side sees a core reset that the core never takes, and
+each read must return its own word once. Mutant 8 then fails at 10 ns and at
+0.851 ns, and mutant 101 only at 0.851 ns, in 2 of its 8 trials, because the
+port re-links after about 5 ``reg_clk`` cycles against about 7 ``clk`` cycles
+for the table read. A ``test_mode`` run at 0.851 ns therefore replaces the one
+at 2 ns, which keeps the bench at the twelve runs that the design check
+allows. The twelve runs took 52 s together in whole run 9, over the 40 s that
+the command advises.
+
+In whole run 9 the mutants check catches 29 of 30 over all modules and 18 of
+20 in control logic. The survivors are 24 (a carry bit of the multiplier's
+merged memory read), 107 (``complement_load`` of the sequencer stuck at one,
+105 before) and 110 (the load condition of ``rdata_reg`` inverted, 108
+before), which 108-func proves equivalent in functional use. The register
+unit tests (10) pass on the copy.
 
 On the final netlist of the patched layout, ``make patch-scan-sim`` passes on
-all twelve chains (chain 3 with 636 flops and chain 11 with 73),
-``make patch-xcheck`` passes (no control output unknown in 275 core and 23
-register samples), and ``make patch-equiv`` proves the routed netlist
-equivalent to the patched RTL. Capture mode was not simulated, and all gate
+all twelve chains (chain 5 with 637 flops and chain 11 with 73), and ``make
+patch-xcheck`` passes (no control output unknown in 275 core and 23 register
+samples). ``make patch-equiv`` ends INCONCLUSIVE (exit 2) on the routed netlist of
+the tag: the equivalence checker's search for a relation between the
+registers ran out of its 1,800 s share three times, once with six reset
+cycles instead of three. It is listed open and is not among the checks that
+``make signoff`` waits for. The sign-off command's equiv and rtl checks pass
+in whole run 9. On the layout of the level flush, the same target had proved
+the routed netlist equivalent to its RTL. A first try on the tag compared the
+new RTL with the netlist of the level flush, because make did not write the
+routed netlist again, and found the expected difference. That was fixed in
+``eco/eco.mk``.
+Capture mode was not simulated, and all gate
 simulations run at zero delay.
+
+The weaknesses of release 1.2 that these runs leave are listed below.
+
+- The ``response`` proof did not end, so freedom from a lock rests on
+  ``link``, which covers the lock that the review found, and on the bench's
+  watchdog, not on a proof of the bound.
+- 108 with ``test_mode`` changing during operation still differs.
+- Mutant 101 is caught in only 2 of 8 trials of one bench run, at the bench's
+  fixed phase between the clocks.
+- In scratch runs outside the bench, ``rst_n`` pulses shorter than five
+  ``clk`` cycles that held ``clk`` edges sometimes gave the bench's message
+  "issue_ready high while CONTROL.ENABLE is clear", on the design and on a
+  mutant alike. It was not traced to the bench or the design.
+- The layout ECO's repair warned that coupling could flip the reset span net
+  and four other new nets ahead of set or reset pins (``runs/eco_regport.rst``).
