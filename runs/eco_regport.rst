@@ -168,7 +168,7 @@ patch-scan-sim`` passes on all twelve chains, and ``make patch-xcheck`` finds
 no control output unknown after reset. ``make patch-equiv`` ends
 INCONCLUSIVE: the equivalence checker's search for a relation between the
 registers ran out of its share of the 1,800 s budget, twice with three reset
-cycles and once with six. It is listed open and is no longer among the checks
+cycles and once with six, and of a 4,800 s budget once. It is listed open and is no longer among the checks
 that ``make signoff`` waits for, and the sign-off command's equiv and rtl
 checks pass. The SLVT share is 31.5 % of the final cells.
 

@@ -526,8 +526,9 @@ all twelve chains (chain 5 with 637 flops and chain 11 with 73), and ``make
 patch-xcheck`` passes (no control output unknown in 275 core and 23 register
 samples). ``make patch-equiv`` ends INCONCLUSIVE (exit 2) on the routed netlist of
 the tag: the equivalence checker's search for a relation between the
-registers ran out of its 1,800 s share three times, once with six reset
-cycles instead of three. It is listed open and is not among the checks that
+registers ran out of its share of the 1,800 s budget three times, once with
+six reset cycles instead of three, and used 3,484 s of a 4,800 s budget in a
+fourth run without a relation. It is listed open and is not among the checks that
 ``make signoff`` waits for. The sign-off command's equiv and rtl checks pass
 in whole run 9. On the layout of the level flush, the same target had proved
 the routed netlist equivalent to its RTL. A first try on the tag compared the
