@@ -189,11 +189,13 @@ different edges, so it has no glitch. While the flag is set, the port restarts
 at every edge, ``reg_ack`` is held low and the echo synchronizer is held clear,
 so that the register side sees only echoes made after the core reset.
 
-A proof over all reset sequences with ``reg_clk`` free in every step shows that
-every acknowledged read returns its own word, and a second proof shows that
-a held request is acknowledged within the Interface's bound for a
-``reg_clk`` of one to four ``clk`` periods (Mutants, coverage, scan shift and
-reset checks, section 8).
+A proof over all reset sequences with ``reg_clk`` free in every step and
+``test_mode`` at 0 shows that every acknowledged read returns its own word. A
+second proof shows that while the port is linked and no reset is seen, the
+core holds no flush to answer, so a raised request never waits on an echo
+that waits for the request to fall. A proof that a held request is
+acknowledged within the Interface's bound did not end (Mutants, coverage,
+scan shift and reset checks, section 8).
 
 The table below gives the handshake registers.
 
