@@ -140,7 +140,8 @@ Open:
   to the cells' pins). Figures that rest on the typical-only SRAM view (paths
   through the SRAMs, power, IR drop) are estimates.
 - CI runs the patched copy's function checks and proofs but not the ECO's
-  layout stage, whose netlist patch alone takes 8 minutes.
+  layout stage, whose netlist patch alone takes 8 minutes; `make signoff`
+  runs it.
 
 ## Building and testing
 
@@ -159,19 +160,13 @@ It runs the model and unit tests, release 1.1's lock, design and bench
 checks, the patched copy's function checks with the ECO configuration (lock,
 design, bench, coverage, mutants) and register unit tests, the proofs on
 mutants 111, 105 and 108 and of the link state, the overlapping-reset runs
-on the patched RTL, the flow to release 1.1's final layout with its floorplan, cell and clock checks, the
-sign-off command's early run and its constraint, layout and slack checks,
-the hand-off views with their checks, and the equivalence of the routed
-netlist with the RTL. It was last run in full with an empty home folder at
-commit `b747700` (release 1.1). Of the version for release 1.2, the steps
-for the patch (patch copy, register unit tests on the copy, the ECO
-configuration's function checks, the proofs and the overlapping-reset runs)
-passed in a fresh clone at commit `ef320b0` with an empty home folder, before
-the flush tag. At commit `fdc7e07`, with the tag, the patch copy, the register
-unit tests, the proofs (111, 105, 108-func and link, 594 s) and the
-overlapping-reset runs (412 s) passed again in a fresh clone with an empty
-home folder, and whole run 9 ran the ECO configuration's function checks.
-The whole of `.ci/run` has not run since release 1.1.
+on the patched RTL, the flow to release 1.1's final layout with its
+floorplan, cell and clock checks, the sign-off command's early run and its
+constraint, layout and slack checks, the hand-off views with their checks,
+and the equivalence of the routed netlist with the RTL. `.ci/run`, which
+installs what it needs and calls this command, passed in full in a fresh
+clone of commit `1ac5e17` (release 1.2 with its records) with an empty home
+folder, in 2,772 s.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 and `final`; each reruns only when the content of its inputs changes. The
