@@ -78,9 +78,10 @@ cells for setup. Before it, the unsized cones that drive
 ``u_regbank.hs_rdata`` missed setup by 89.6 ps. The new ``reg_clk`` flops sit
 on leaves whose arrival was within 1 ps of the mean when they were chosen, and
 land 12 ps to 13 ps above it once routed, still inside the insertion window of
-305 ps to 375 ps. The design repair warned (RSZ-9971) that coupling could
-flip five new nets ahead of set or reset pins, the worst being
-``eco_net_401``. This was not analysed further. The sign-off command's
+305 ps to 375 ps. The design repair warned that coupling from switching
+neighbours could flip five new nets ahead of set or reset pins, the worst
+being ``eco_net_401`` (the message is quoted in the tools' README, section
+Notes from runs). This was not analysed further. The sign-off command's
 electrical check passes, and it does not judge crosstalk.
 
 3 Changes against release 1.1
@@ -180,7 +181,7 @@ arc) against -2.39 ps on the level flush's layout, ``check-pins`` finds 128 of
 50 ps. The views are not committed, since none is listed for the rebuilt
 check. Not done: no design-rule check beyond the sign-off
 command's sampled windows, no LVS deck (ASAP7 has none), and no crosstalk
-analysis of the nets named by RSZ-9971.
+analysis of the nets that the design repair named in its coupling warning.
 
 5 First ECO of the release, with the level flush
 ================================================

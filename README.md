@@ -124,8 +124,9 @@ Open:
 - In scratch runs outside the bench, `rst_n` pulses shorter than five `clk`
   cycles that held `clk` edges sometimes gave the bench's message
   "issue_ready high while CONTROL.ENABLE is clear"; it was not traced.
-- The ECO's repair warned that coupling could flip the core reset span net and
-  four other new nets ahead of set or reset pins (RSZ-9971); no crosstalk
+- The ECO's design repair warned that coupling could flip the core reset span
+  net and four other new nets ahead of set or reset pins (its message is
+  quoted in `tools/README.rst`, section Notes from runs); no crosstalk
   analysis was made.
 - The twelve bench runs take 45 to 52 s together, over the 40 s that the
   sign-off command advises.
