@@ -54,3 +54,35 @@ $(BUILD)/equiv/dfdiv.yaml: $(TOOLS_DIR)/equiv/dfdiv.yaml FORCE
 equiv: $(BUILD)/equiv/in/ref.v $(BUILD)/equiv/in/stages $(BUILD)/equiv/in/dfdiv_routed.v $(BUILD)/equiv/dfdiv.yaml
 	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_TOOL) --config dfdiv.yaml \
 	  > eqcheck.out 2>&1; status=$$?; tail -15 $(EQUIV_DIR)/eqcheck.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# Chain through the synthesized netlist
+# ----------------------------------------------------------------------------
+
+# A functional ECO leaves the release's synthesized logic outside its cones,
+# and the stages of the new synthesis do not lead from the RTL to that logic,
+# so the direct check runs out of budget. The chain proves the routed netlist
+# equal to the new synthesized netlist register by register, then that
+# netlist equal to the RTL with its own stages as hints.
+.PHONY: equiv-chain equiv-routed equiv-synth
+
+$(BUILD)/equiv/in/dfdiv_synth.v: $(SYNTH_DIR)/dfdiv.v
+	@mkdir -p $(@D)
+	python3 $(TOOLS_DIR)/equiv/drop_port.py --top dfdiv --port scan_out $< $@
+
+$(BUILD)/equiv/dfdiv_%.yaml: $(TOOLS_DIR)/equiv/dfdiv_%.yaml FORCE
+	sed -e "s|LIBERTY_FILES|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))|" \
+	    -e "s|THREADS|$(THREADS)|" $< > $@
+
+# With paired registers a fault in the cone of a register ends as 2
+# (unmatched-registers), and only a fault that reaches a port ends as 1.
+equiv-routed: $(BUILD)/equiv/in/dfdiv_routed.v $(BUILD)/equiv/in/dfdiv_synth.v $(BUILD)/equiv/dfdiv_routed.yaml
+	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_TOOL) --config dfdiv_routed.yaml \
+	  > routed.out 2>&1; status=$$?; tail -8 $(EQUIV_DIR)/routed.out; exit $$status
+
+equiv-synth: $(BUILD)/equiv/in/ref.v $(BUILD)/equiv/in/stages $(BUILD)/equiv/in/dfdiv_synth.v \
+             $(BUILD)/equiv/dfdiv_synth.yaml
+	cd $(EQUIV_DIR) && $(PIN) $(EQUIV_TOOL) --config dfdiv_synth.yaml \
+	  > synth.out 2>&1; status=$$?; tail -8 $(EQUIV_DIR)/synth.out; exit $$status
+
+equiv-chain: equiv-routed equiv-synth
