@@ -79,11 +79,13 @@ PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_DI
 .PHONY: patch-equiv patch-xcheck patch-views patch-checks
 
 # PATCH_KEEP names the route and synthesis results as old files, so make
-# can't see that they are newer than the netlist and synthesis stages that
-# equivalence reads. Those are written again on every run.
+# can't see that they are newer than the netlists and synthesis stages that
+# equivalence reads. Those are written again on every run. The check runs as
+# a chain through the patch's synthesized netlist, because the routed netlist
+# keeps the release's synthesized logic outside the patched cones.
 patch-equiv: $(PATCH_DIR)/route/5_route.odb
-	rm -rf $(PATCH_DIR)/equiv/in/dfdiv_routed.v $(PATCH_DIR)/equiv/in/stages
-	$(PATCH_MAKE) equiv
+	rm -rf $(PATCH_DIR)/equiv/in/dfdiv_routed.v $(PATCH_DIR)/equiv/in/dfdiv_synth.v $(PATCH_DIR)/equiv/in/stages
+	$(PATCH_MAKE) equiv-chain
 
 patch-xcheck: $(PATCH_DIR)/final/6_final.odb
 	$(PATCH_MAKE) xcheck SIM_DB=$(PATCH_DIR)/final/6_final.odb VERIF_DIR=$(PATCH_DIR)/verif
@@ -91,10 +93,7 @@ patch-xcheck: $(PATCH_DIR)/final/6_final.odb
 patch-views: $(PATCH_DIR)/final/dfdiv_final.def
 	$(PATCH_MAKE) views check-arcs check-pins check-insertion
 
-# The equivalence checker ends INCONCLUSIVE on the flush tag's layout (its
-# relation search runs out of budget), so patch-equiv stays a target of its
-# own and is not among the checks that make signoff waits for.
-patch-checks: patch-check-clocks patch-scan-sim patch-xcheck
+patch-checks: patch-check-clocks patch-scan-sim patch-xcheck patch-equiv
 
 # ----------------------------------------------------------------------------
 # Frozen table of the sign-off configuration
