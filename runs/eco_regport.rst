@@ -203,3 +203,40 @@ netlist equivalent to its RTL, and ``make patch-views`` passed its checks:
 flush was then replaced by the tag, because its proofs held only for a
 ``reg_clk`` of two ``clk`` periods or more (Mutants, coverage, scan shift and
 reset checks, section 8). Run 8's verdict lines stay in ``signoff_run8.txt``.
+
+6 Equivalence of the patched layout decided
+===========================================
+
+The direct check of the routed netlist against the patched RTL ran out of
+budget four times (section 2) because the routed logic outside the patched
+cones is release 1.1's synthesis. The ECO's netlist patch lists 6,122 sinks
+whose cones differ in structure between the two syntheses, 3,503 of them in
+the multiplier, and the hints are the stages of the patched synthesis, which
+describe logic that the layout no longer follows. ``make patch-equiv`` now
+runs a chain of two checks, each of which must end with exit 0.
+
+The table below gives both links on release 1.2's routed netlist, run by
+``make patch-equiv CPUS=8-11 THREADS=4`` at commit ``aa4a8ed`` (79 s in all).
+
+=====  ==============================  ===================================  ======  ====
+Link   Compared                        Claim                                Wall    Exit
+=====  ==============================  ===================================  ======  ====
+1      routed netlist against the      7,102 stores paired by name (7,079   9.6 s   0
+       patched synthesized netlist     flops, 23 clock gates), every next
+                                       state and output equal
+2      patched synthesized netlist     every power-up after a reset of      68.6 s  0
+       against the patched RTL         both domains acts as one of the RTL
+=====  ==============================  ===================================  ======  ====
+
+Link 1 holds for any common state, so together the links make the claim of
+the direct check, with ``scan_en`` at 0 and ``scan_out`` taken off both
+sides. The chain was seen to fail on bad inputs, each in a run folder of its
+own with the passing job. An ECO gate of the ``PARITY_ERRORS`` cone turned
+from AND to OR in the routed netlist ended with exit 2 (a register's data
+differs), also through ``make equiv-routed``. The gate that drives
+``reg_rdata[0]`` changed in the same way ended with exit 1. A scan flop whose
+enable pin was moved to ``test_mode`` ended with exit 2. The counterpart of
+the first gate changed in the synthesized netlist ended link 2 with exit 2
+after its 900 s budget. In each case the checker's diagnosis named the
+changed cell. ``make patch-equiv`` is again among the checks that ``make
+signoff`` waits for.

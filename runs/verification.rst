@@ -528,8 +528,8 @@ samples). ``make patch-equiv`` ends INCONCLUSIVE (exit 2) on the routed netlist 
 the tag: the equivalence checker's search for a relation between the
 registers ran out of its share of the 1,800 s budget three times, once with
 six reset cycles instead of three, and used 3,484 s of a 4,800 s budget in a
-fourth run without a relation. It is listed open and is not among the checks that
-``make signoff`` waits for. The sign-off command's equiv and rtl checks pass
+fourth run without a relation. A chain through the patched synthesized netlist later decided
+it, with exit 0 on both links (ECO record, section 6). The sign-off command's equiv and rtl checks pass
 in whole run 9. On the layout of the level flush, the same target had proved
 the routed netlist equivalent to its RTL. A first try on the tag compared the
 new RTL with the netlist of the level flush, because make did not write the

@@ -108,10 +108,6 @@ insertion checks.
 
 Open:
 
-- `make patch-equiv` ends INCONCLUSIVE on the tag's routed netlist: the
-  equivalence checker's relation search ran out of its budget four times, the
-  last with 4,800 s. It is not among the checks that `make signoff` waits for. The sign-off
-  command's equiv and rtl checks pass.
 - The `response` proof, that a held request is acknowledged within the
   Interface's bound, did not end in an hour. Freedom from a lock rests on the
   `link` proof and the bench's watchdog. Mutant 108's harness with
