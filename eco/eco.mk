@@ -6,10 +6,16 @@
 # The frozen sources stay as they are, so that the stages above still rebuild
 # the released database. The patch is applied to a copy, which is synthesized
 # on its own, and its netlist difference is written into the routed database.
-PATCH_DIR   = $(BUILD)/patch
-PATCH_SRC   = $(PATCH_DIR)/src
-PATCH_FILE  = eco/regport.patch
-PATCH_TREES = rtl tb tests design.json
+PATCH_NAME  ?= patch
+PATCH_DIR   ?= $(BUILD)/$(PATCH_NAME)
+PATCH_SRC    = $(PATCH_DIR)/src
+PATCH_FILES ?= eco/regport.patch
+PATCH_TREES  = rtl tb tests design.json
+
+# The routed layout and the synthesized netlist that the patch goes into
+PATCH_BASE       ?= $(FINAL_DIR)
+PATCH_BASE_SYNTH ?= $(SYNTH_DIR)/dfdiv.v
+PATCH_FROZEN     ?= signoff/dfdiv_eco_frozen.toml
 
 .PHONY: patch-copy patch-synth patch-netlist
 
@@ -19,13 +25,13 @@ PATCH_TREES = rtl tb tests design.json
 
 patch-copy: $(PATCH_DIR)/design.json
 
-$(eval $(call stamp,patch-copy,$(PATCH_FILE) scripts/patch_design.py $(shell find $(PATCH_TREES) -type f | sort)))
+$(eval $(call stamp,$(PATCH_NAME)-copy,$(PATCH_FILES) scripts/patch_design.py $(shell find $(PATCH_TREES) -type f | sort)))
 
-$(PATCH_DIR)/design.json: $(STAMPS)/patch-copy.sha256
+$(PATCH_DIR)/design.json: $(STAMPS)/$(PATCH_NAME)-copy.sha256
 	rm -rf $(PATCH_SRC)
 	@mkdir -p $(PATCH_SRC)
 	cp -r $(PATCH_TREES) $(PATCH_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(PATCH_SRC) < $(PATCH_FILE)
+	for file in $(PATCH_FILES); do patch -p1 --no-backup-if-mismatch -d $(PATCH_SRC) < $$file || exit 1; done
 	python3 scripts/patch_design.py $(PATCH_SRC) $@
 
 # ----------------------------------------------------------------------------
@@ -49,18 +55,18 @@ patch-netlist: $(PATCH_DIR)/netlist/patch.tcl
 
 # Content stamp as in the Makefile. The routed netlist has no rule of its
 # own, so the final database stands in for it as the prerequisite.
-PATCH_NETLIST_INPUTS = $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/6_final.v scripts/netlist_patch.py
+PATCH_NETLIST_INPUTS = $(PATCH_DIR)/synth/dfdiv.v $(PATCH_BASE_SYNTH) $(PATCH_BASE)/6_final.v scripts/netlist_patch.py
 
-$(STAMPS)/patch-netlist.sha256: $(PATCH_DIR)/synth/dfdiv.v $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/6_final.odb \
+$(STAMPS)/$(PATCH_NAME)-netlist.sha256: $(PATCH_DIR)/synth/dfdiv.v $(PATCH_BASE_SYNTH) $(PATCH_BASE)/6_final.odb \
                                 scripts/netlist_patch.py FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(PATCH_NETLIST_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patch-netlist: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(PATCH_NAME)-netlist: inputs changed"; fi
 
-$(PATCH_DIR)/netlist/patch.tcl: $(STAMPS)/patch-netlist.sha256
+$(PATCH_DIR)/netlist/patch.tcl: $(STAMPS)/$(PATCH_NAME)-netlist.sha256
 	@mkdir -p $(@D)
-	python3 scripts/netlist_patch.py --old-synth $(SYNTH_DIR)/dfdiv.v --new-synth $(PATCH_DIR)/synth/dfdiv.v \
-	  --layout $(FINAL_DIR)/6_final.v --liberty $(SYNTH_LIBS) --tcl $@ --report $(@D)/patch.txt
+	python3 scripts/netlist_patch.py --old-synth $(PATCH_BASE_SYNTH) --new-synth $(PATCH_DIR)/synth/dfdiv.v \
+	  --layout $(PATCH_BASE)/6_final.v --liberty $(SYNTH_LIBS) --tcl $@ --report $(@D)/patch.txt
 
 # ----------------------------------------------------------------------------
 # Checks of the patched layout
@@ -104,12 +110,12 @@ patch-checks: patch-check-clocks patch-scan-sim patch-xcheck patch-equiv
 .PHONY: patch-frozen check-patch-frozen
 
 patch-frozen: $(PATCH_DIR)/route/5_route.odb
-	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o signoff/dfdiv_eco_frozen.toml
+	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_FROZEN)
 
 check-patch-frozen: $(PATCH_DIR)/route/5_route.odb
 	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_DIR)/dfdiv_eco_frozen.toml
-	@cmp -s $(PATCH_DIR)/dfdiv_eco_frozen.toml signoff/dfdiv_eco_frozen.toml \
-	  || { echo "signoff/dfdiv_eco_frozen.toml differs from the ECO's report: run make patch-frozen"; exit 1; }
+	@cmp -s $(PATCH_DIR)/dfdiv_eco_frozen.toml $(PATCH_FROZEN) \
+	  || { echo "$(PATCH_FROZEN) differs from the ECO's report: run make patch-frozen"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Changes against the release
@@ -121,6 +127,6 @@ check-patch-frozen: $(PATCH_DIR)/route/5_route.odb
 .PHONY: report-patch-changes
 
 report-patch-changes: $(PATCH_DIR)/final/dfdiv_final.def
-	python3 scripts/def_compare.py $(FINAL_DIR)/dfdiv_final.def $(PATCH_DIR)/final/dfdiv_final.def \
+	python3 scripts/def_compare.py $(PATCH_BASE)/dfdiv_final.def $(PATCH_DIR)/final/dfdiv_final.def \
 	  > $(PATCH_DIR)/final/reports/changes.txt
 	@head -4 $(PATCH_DIR)/final/reports/changes.txt

@@ -7,11 +7,14 @@
 # that a change of the RTL cannot rebuild the release underneath it.
 PATCH_DIR   ?= $(BUILD)/patch
 PATCH_TCL   ?= $(PATCH_DIR)/netlist/patch.tcl
-PATCH_START ?= $(FINAL_DIR)/6_final.odb
+PATCH_START ?= $(PATCH_BASE)/6_final.odb
 PATCH_SDC   ?= $(basename $(PATCH_START)).sdc
 
 PATCH_ROUTE_DIR = $(PATCH_DIR)/route
 PATCH_FINAL_DIR = $(PATCH_DIR)/final
+
+# Routed database that the final stage takes, after any later ECO stage
+PATCH_LAST_DIR ?= $(PATCH_ROUTE_DIR)
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -38,16 +41,16 @@ PATCH_ROUTE_INPUTS = $(PATCH_TCL) flow/eco_layout.tcl flow/eco_procs.tcl flow/sc
 
 # Content stamp as in the Makefile, with the start database hashed but not
 # made a prerequisite
-$(STAMPS)/patch_route.sha256: $(PATCH_ROUTE_INPUTS) FORCE
+$(STAMPS)/$(PATCH_NAME)_route.sha256: $(PATCH_ROUTE_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@test -f $(PATCH_START) && test -f $(PATCH_SDC) || { echo "no release database $(PATCH_START)"; exit 1; }
 	@{ sha256sum $(PATCH_START) $(PATCH_SDC) $(PATCH_ROUTE_INPUTS) && \
 	   echo 'PATCH_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE) PATCH_CLOCK_WINDOW=$(PATCH_CLOCK_WINDOW)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patch_route: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(PATCH_NAME)_route: inputs changed"; fi
 
 patch-route: $(PATCH_ROUTE_DIR)/5_route.odb
 
-$(PATCH_ROUTE_DIR)/5_route.odb: $(STAMPS)/patch_route.sha256
+$(PATCH_ROUTE_DIR)/5_route.odb: $(STAMPS)/$(PATCH_NAME)_route.sha256
 	rm -rf $(@D)
 	@mkdir -p $(@D)/logs
 	cp $(PATCH_START) $(@D)/release.odb
@@ -66,13 +69,13 @@ $(PATCH_ROUTE_DIR)/5_route.odb: $(STAMPS)/patch_route.sha256
 # stage runs exactly as for the release.
 patch-final: $(PATCH_FINAL_DIR)/dfdiv_final.def $(PATCH_FINAL_DIR)/dfdiv.gds
 
-$(eval $(call stamp,patch_final,$(PATCH_ROUTE_DIR)/5_route.odb $(PATCH_ROUTE_DIR)/5_route.sdc flow/route.mk \
+$(eval $(call stamp,$(PATCH_NAME)_final,$(PATCH_LAST_DIR)/5_route.odb $(PATCH_LAST_DIR)/5_route.sdc flow/route.mk \
                                 flow/final_layers.tcl))
 
-$(PATCH_FINAL_DIR)/6_final.odb: $(STAMPS)/patch_final.sha256
+$(PATCH_FINAL_DIR)/6_final.odb: $(STAMPS)/$(PATCH_NAME)_final.sha256
 	rm -rf $(@D)
 	@mkdir -p $(@D)
-	cp $(PATCH_ROUTE_DIR)/5_route.odb $(PATCH_ROUTE_DIR)/5_route.sdc $(@D)/
+	cp $(PATCH_LAST_DIR)/5_route.odb $(PATCH_LAST_DIR)/5_route.sdc $(@D)/
 	$(ORFS) $(call patch_dirs,final) do-finish do-gds
 
 $(PATCH_FINAL_DIR)/dfdiv_final.def: $(PATCH_FINAL_DIR)/6_final.odb
