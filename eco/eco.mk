@@ -17,6 +17,9 @@ PATCH_BASE       ?= $(FINAL_DIR)
 PATCH_BASE_SYNTH ?= $(SYNTH_DIR)/dfdiv.v
 PATCH_FROZEN     ?= signoff/dfdiv_eco_frozen.toml
 
+# Routed database that the final stage takes, after any later ECO stage
+PATCH_LAST_DIR   ?= $(PATCH_DIR)/route
+
 .PHONY: patch-copy patch-synth patch-netlist
 
 # ----------------------------------------------------------------------------
@@ -77,9 +80,9 @@ $(PATCH_DIR)/netlist/patch.tcl: $(STAMPS)/$(PATCH_NAME)-netlist.sha256
 # the patch's databases as old files, so that make never rebuilds a release
 # stage inside the patch's folder.
 PATCH_RTL   = $$(ls $(PATCH_SRC)/rtl/*.sv | sort | tr '\n' ' ')
-PATCH_KEEP  = -o $(PATCH_DIR)/route/5_route.odb -o $(PATCH_DIR)/final/6_final.odb \
+PATCH_KEEP  = -o $(PATCH_LAST_DIR)/5_route.odb -o $(PATCH_DIR)/final/6_final.odb \
               -o $(PATCH_DIR)/final/dfdiv_final.def -o $(PATCH_DIR)/synth/dfdiv.v
-PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_DIR)/route \
+PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_LAST_DIR) \
               RTL_FILES="$(PATCH_RTL)" $(PATCH_KEEP)
 
 .PHONY: patch-equiv patch-xcheck patch-views patch-checks
@@ -88,8 +91,9 @@ PATCH_MAKE  = $(MAKE) --no-print-directory BUILD=$(PATCH_DIR) ECO_DIR=$(PATCH_DI
 # can't see that they are newer than the netlists and synthesis stages that
 # equivalence reads. Those are written again on every run. The check runs as
 # a chain through the patch's synthesized netlist, because the routed netlist
-# keeps the release's synthesized logic outside the patched cones.
-patch-equiv: $(PATCH_DIR)/route/5_route.odb
+# keeps the release's synthesized logic outside the patched cones. It reads
+# the last routed database, after any later ECO stage.
+patch-equiv: $(PATCH_LAST_DIR)/5_route.odb
 	rm -rf $(PATCH_DIR)/equiv/in/dfdiv_routed.v $(PATCH_DIR)/equiv/in/dfdiv_synth.v $(PATCH_DIR)/equiv/in/stages
 	$(PATCH_MAKE) equiv-chain
 
@@ -109,13 +113,20 @@ patch-checks: patch-check-clocks patch-scan-sim patch-xcheck patch-equiv
 # is written again from the ECO's report and compared before sign-off.
 .PHONY: patch-frozen check-patch-frozen
 
+# Header, start and reason of the table; the release 1.2 patch takes the
+# script's defaults.
+PATCH_FROZEN_TARGET ?= patch-frozen
+PATCH_FROZEN_FLAGS  ?=
+FROZEN_TABLE = python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt \
+               --table $(notdir $(PATCH_FROZEN)) --target $(PATCH_FROZEN_TARGET) $(PATCH_FROZEN_FLAGS)
+
 patch-frozen: $(PATCH_DIR)/route/5_route.odb
-	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_FROZEN)
+	$(FROZEN_TABLE) -o $(PATCH_FROZEN)
 
 check-patch-frozen: $(PATCH_DIR)/route/5_route.odb
-	python3 scripts/frozen_except.py $(PATCH_DIR)/route/reports/eco_layout.rpt -o $(PATCH_DIR)/dfdiv_eco_frozen.toml
-	@cmp -s $(PATCH_DIR)/dfdiv_eco_frozen.toml $(PATCH_FROZEN) \
-	  || { echo "$(PATCH_FROZEN) differs from the ECO's report: run make patch-frozen"; exit 1; }
+	$(FROZEN_TABLE) -o $(PATCH_DIR)/$(notdir $(PATCH_FROZEN))
+	@cmp -s $(PATCH_DIR)/$(notdir $(PATCH_FROZEN)) $(PATCH_FROZEN) \
+	  || { echo "$(PATCH_FROZEN) differs from the ECO's report: run make $(PATCH_FROZEN_TARGET)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Changes against the release

@@ -10,11 +10,9 @@ PATCH_TCL   ?= $(PATCH_DIR)/netlist/patch.tcl
 PATCH_START ?= $(PATCH_BASE)/6_final.odb
 PATCH_SDC   ?= $(basename $(PATCH_START)).sdc
 
-PATCH_ROUTE_DIR = $(PATCH_DIR)/route
-PATCH_FINAL_DIR = $(PATCH_DIR)/final
-
-# Routed database that the final stage takes, after any later ECO stage
-PATCH_LAST_DIR ?= $(PATCH_ROUTE_DIR)
+PATCH_ROUTE_DIR    = $(PATCH_DIR)/route
+PATCH_COUPLING_DIR = $(PATCH_DIR)/coupling
+PATCH_FINAL_DIR    = $(PATCH_DIR)/final
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -28,7 +26,7 @@ PATCH_CLOCK_WINDOW    ?= 305 375
 patch_dirs = RESULTS_DIR=$(abspath $(PATCH_DIR)/$1) LOG_DIR=$(abspath $(PATCH_DIR)/$1/logs) \
              REPORTS_DIR=$(abspath $(PATCH_DIR)/$1/reports) OBJECTS_DIR=$(abspath $(PATCH_DIR)/$1/objects)
 
-.PHONY: patch patch-route patch-final patch-check-clocks patch-scan-sim
+.PHONY: patch patch-route patch-coupling patch-final patch-check-clocks patch-scan-sim
 
 patch: patch-final
 
@@ -60,6 +58,27 @@ $(PATCH_ROUTE_DIR)/5_route.odb: $(STAMPS)/$(PATCH_NAME)_route.sha256
 	  ECO_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE) ECO_CLOCK_WINDOW="$(PATCH_CLOCK_WINDOW)" > /dev/null \
 	  || { grep -h "^Error\|^ECO" $(@D)/logs/eco_layout.log | tail -5; exit 1; }
 	@grep -h "^ECO step\|^ECO route\|^ECO timing after\|^Scan chain" $(@D)/logs/eco_layout.log
+
+# ----------------------------------------------------------------------------
+# Coupling at asynchronous set and reset pins
+# ----------------------------------------------------------------------------
+
+# The nets ahead of set and reset pins that the repair flags for coupling get
+# a nearer or stronger driver and wider spacing on the routed database.
+# A patch takes this stage when PATCH_LAST_DIR names its folder.
+patch-coupling: $(PATCH_COUPLING_DIR)/5_route.odb
+
+$(eval $(call stamp,$(PATCH_NAME)_coupling,$(PATCH_ROUTE_DIR)/5_route.odb $(PATCH_ROUTE_DIR)/5_route.sdc \
+                                flow/coupling_eco.tcl))
+
+$(PATCH_COUPLING_DIR)/5_route.odb: $(STAMPS)/$(PATCH_NAME)_coupling.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	cp $(PATCH_ROUTE_DIR)/5_route.sdc $(@D)/
+	$(ORFS) $(call patch_dirs,coupling) run RUN_SCRIPT=$(abspath flow/coupling_eco.tcl) RUN_LOG_NAME_STEM=coupling_eco \
+	  COUPLING_START=$(abspath $(PATCH_ROUTE_DIR)/5_route.odb) > /dev/null \
+	  || { grep -h "^Error\|^Coupling" $(@D)/logs/coupling_eco.log | tail -5; exit 1; }
+	@grep -h "^Coupling" $(@D)/logs/coupling_eco.log
 
 # ----------------------------------------------------------------------------
 # Final layout
