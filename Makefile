@@ -39,7 +39,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final signoff signoff-base check-floorplan check-cells check-clocks \
+.PHONY: all synth floorplan place cts route eco final signoff signoff-eco signoff-base check-floorplan check-cells check-clocks \
         report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
@@ -208,9 +208,13 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 
 # A whole sign-off run takes about 36 GB, so a second one is refused while
 # another is under way on the machine. make signoff judges the current
-# release, which is release 1.1's layout with the register-port patch; make
-# signoff-base judges release 1.1 itself.
-signoff: final check-floorplan check-cells patch-final patch-checks check-patch-frozen
+# release 1.3, which is release 1.2's layout with the short-reset patch;
+# make signoff-eco judges release 1.2 and make signoff-base release 1.1.
+signoff: final check-floorplan check-cells patch-final patch2-final patch2-checks check-patch2-frozen
+	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
+	signoff run signoff/dfdiv_eco2.toml
+
+signoff-eco: final check-floorplan check-cells patch-final patch-checks check-patch-frozen
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv_eco.toml
 
@@ -272,3 +276,4 @@ include flow/views.mk
 
 include eco/eco.mk
 include flow/patch.mk
+include eco/short_reset.mk

@@ -147,8 +147,9 @@ an insertion delay of about 190 ps, because 801 hold buffers sit behind the
 input ports to meet a minimum input delay of 0 ps.
 
 Each issue and ``kill`` input goes straight into a register at the west edge,
-and each result output and ``issue_ready`` comes straight from a register at
-its edge. The resets are asynchronous and have no budget. In functional use
+and each result output comes straight from a register at its edge.
+``issue_ready`` comes from its register through the gate of the core's reset
+span. The resets are asynchronous and have no budget. In functional use
 ``scan_en``, ``test_mode`` and ``scan_in`` must be tied to 0.
 
 ===========================
@@ -171,9 +172,9 @@ the unit into use in the steps below.
 A reset of the core domain alone clears ENABLE and PARITY_ERRORS, drops the
 operation in flight and keeps the tables. Firmware then repeats step 5 only. A
 reset of the register domain alone does not disturb the core, and nothing
-needs to be repeated. The register port keeps its reset outcomes for any
-order of the two resets and any ``reg_clk`` period (Interface, section
-Resets).
+needs to be repeated. Both ports keep their reset outcomes for any order of
+the two resets, any ``reg_clk`` period and any pulse of at least 0.5 ns, even
+one that no clock edge samples low (Interface, section Resets).
 
 ============
 Table load

@@ -21,7 +21,8 @@ Ports
 
 The macro has the ports listed below. An input with a clock in the table is
 sampled on the rising edge of that clock, and each output except ``scan_out``
-comes from a register. A decimal64 operand uses bits 63 to 0 of its port, and
+comes from a register. ``issue_ready``, ``reg_ack`` and ``reg_rdata`` are
+gated after their registers by the resets of section 5. A decimal64 operand uses bits 63 to 0 of its port, and
 bits 127 to 64 are ignored.
 
 ======================  ===  =====  =======  ====================================================
@@ -361,15 +362,20 @@ Resets
 ========
 
 Each domain enters reset when its reset pin falls. ``issue_ready`` falls with
-``rst_n``, and ``reg_ack`` and ``reg_rdata`` are forced to zero while
-``reg_rst_n`` is low, without waiting for a clock edge. The synchronous reset
-of the domain takes effect at the third edge of its clock after the pin falls,
-or the fourth when the pin falls close to an edge. Until then the domain runs
-on.
+``rst_n``, and ``reg_ack`` and ``reg_rdata`` fall to zero with ``reg_rst_n``,
+without waiting for a clock edge. Each stays low until its domain leaves
+reset, however short the pulse, so no issue transfer completes and no
+register access is acknowledged in between. The synchronous reset of the
+domain takes effect at the third edge of its clock after the pin falls, or the
+fourth when the pin falls close to an edge. Until then the domain otherwise
+runs on.
 
 A domain leaves reset at the fourth edge of its clock after its pin rises, or
-the fifth when the pin rises close to an edge. The effect of each reset is
-given below.
+the fifth when the pin rises close to an edge. A pulse that no clock edge
+samples low, because it falls and rises between two edges, resets its domain
+in full, as a longer one does. Each reset pin is held low for at least 0.5 ns,
+which covers the minimum pulse width of the synchronizer flops' reset pin at
+the slow corner with margin. The effect of each reset is given below.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +407,13 @@ given below.
      - As for ``rst_n`` alone.
 
 In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
-while its pin is low.
+while its pin is low. A pulse that no clock edge samples then resets no
+register and only holds ``issue_ready``, or ``reg_ack`` and ``reg_rdata``,
+low while the pin is low, and the reset pins change away from clock edges.
 
-The register port keeps these outcomes for any order, length and overlap of
-the two reset pulses, including pulses that contain no clock edge, and for any
-``reg_clk`` period in any phase to ``clk``.
+Both ports keep these outcomes for any order, length and overlap of the two
+reset pulses of at least the minimum width, including pulses that contain no
+clock edge, and for any ``reg_clk`` period in any phase to ``clk``.
 
 =================================
 Concurrent requests

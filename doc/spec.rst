@@ -140,11 +140,17 @@ They therefore see the reset at the same edge, and the pipeline nets are
 timed. Synchronous resets are used because no ASAP7 scan flop has an
 asynchronous one.
 
-The asynchronously asserted output of the synchronizer gates only
-``issue_ready`` in the core domain and ``reg_ack`` and ``reg_rdata`` in the
-register domain. It is applied after their registers to avoid a transfer that
-completes after the reset is asserted. In ``test_mode`` the synchronizer and
-the pipeline are bypassed and the pin drives the reset directly.
+The reset span of each domain, high from the pin's fall until the pipeline
+has released ``rst``, gates only ``issue_ready`` in the core domain and
+``reg_ack`` and ``reg_rdata`` in the register domain. It is the NOR of the
+second synchronizer flop and the two pipeline flops, so it is set
+asynchronously by the pin and cleared at a clock edge. It is applied after
+their registers, so that no transfer completes and no access is acknowledged
+from the pin's fall until the synchronous reset is released, even after a
+pulse that no clock edge samples low, when the synchronizer is released one
+edge before ``rst`` takes effect. The core's span also sets the register
+port's core reset catcher. In ``test_mode`` the synchronizer and the pipeline
+are bypassed and the pin drives the reset and the span directly.
 
 Datapath registers have no reset, except the result registers, which reset to
 zero. A clock gate in front of a reset register has its enable ORed with
@@ -537,7 +543,9 @@ Ports
 
 The port budgets count from the mean clock arrival at the registers. Issue and
 ``kill`` inputs go straight into a register at the west edge, and result
-outputs and ``issue_ready`` come straight from a register at their edge. The
+outputs come straight from a register at their edge. ``issue_ready`` comes
+from its register through the gate of the core's reset span, whose three
+flops lie beside that register. The
 port register can lie 30 ps from the mean arrival, on the side that shortens
 the path. The delays and the time left inside the macro are given below.
 
@@ -650,6 +658,84 @@ setup at SS at 851 ps, hold at every corner, scan shift, insertion delay of
 305 ps to 375 ps over clock pin slews of 10 ps to 50 ps, skew, port registers
 within 30 ps of their mean, IR drop, SLVT share, die area and pin alignment.
 
+=====================
+Release 1.3 change
+=====================
+
+Scope
+=====
+
+Release 1.3 changes the gating of the handshake outputs of section Resets
+and nothing else. In release 1.2 the asynchronously asserted output of the
+synchronizer gated ``issue_ready``, ``reg_ack`` and ``reg_rdata``. After a
+reset pulse that no clock edge samples low, the synchronizer is released at
+the second edge after the pin rises, one edge before the synchronous reset
+takes effect. In that cycle ``issue_ready`` was high again and an issue
+transfer at the next edge was lost, and on the register side an access that
+finished in that cycle was acknowledged. Release 1.3 gates the three outputs
+with the domain's reset span, which stays high until the synchronous reset
+has been released. The RTL and test change is the patch
+``eco/short_reset.patch``, which the build applies after
+``eco/regport.patch``. It is carried into the signed-off layout of release
+1.2 as release 1.2 was carried into release 1.1's: the copy is synthesized
+with the release's script and settings, the changed cones are written into
+the routed database, and only the new cells are placed and routed.
+Placement, pins, outline, power grid and clock trees of release 1.2 are
+kept. A coupling stage then gives each net ahead of an asynchronous set or
+reset pin that the repair's coupling check flags a strong buffer beside its
+driver, or a wider spacing where one neighbour causes most of its coupling.
+
+Patch size
+==========
+
+The netlist difference below was taken from the synthesized copy against the
+synthesized and routed netlists of release 1.2 before the layout ECO ran, as
+for release 1.2. No flop is added or removed, and the scan chains keep their
+lengths.
+
+==============================================  =====
+Item                                            Count
+==============================================  =====
+Register and port inputs rewired                36
+  of them ``issue_ready``, ``reg_ack``          2
+  of them ``reg_rdata``                         32
+  of them ``accept`` and ``issue_ready_reg``    2
+Gates added                                     124
+Gates removed                                   81
+Nets made                                       124
+Release nets removed                            81
+Release nets whose loads change                 69
+Register-port inputs that the new cones load    0
+==============================================  =====
+
+ECO targets
+===========
+
+The layout ECO and the coupling stage are held to the goals below, which
+follow from the patch size. The hold and slew repair of the new paths can add
+at most one buffer for each rewired input (36), each with a net of its own.
+Release 1.2's layout has 33 nets ahead of an asynchronous set or reset pin:
+the pins, the synchronizers' reset nets, the reset span and the register
+port's core reset catcher. The patch adds none, so the coupling stage can add
+at most one buffer for each of them, each with a net of its own and a
+rerouted release net. As for release 1.2, the bound on rerouted nets allows
+10 % for release nets that only lie next to the new wiring.
+
+===================  ==================================================  =====
+Figure               Derivation                                          Bound
+===================  ==================================================  =====
+``cells_moved``      release cells are held in place                     0
+``cells_resized``    release cells are not sized                         0
+``cells_added``      124 + 36 repair + 33 coupling                       193
+``cells_removed``    81                                                  81
+``nets_rerouted``    1.1 x (124 made + 81 removed + 69 changed           414
+                     + 36 repair + 33 coupling made + 33 coupling
+                     rerouted)
+===================  ==================================================  =====
+
+The goals were fixed before the layout ECO of this patch ran. Besides them,
+the release's limits hold unchanged for the patched layout.
+
 =============================
 Verification and sign-off
 =============================
@@ -670,8 +756,9 @@ workload. The workload run prints ``FIGURE div128_cycles N``, where N is the
 longest decimal128 divide latency of the run, measured as Interface, section 2
 defines it. The same run gives the activity for power.
 
-Sign-off runs with the configuration ``signoff/dfdiv_eco.toml`` for release
-1.2 and ``signoff/dfdiv.toml`` for release 1.1, in modes ``func`` and
+Sign-off runs with the configuration ``signoff/dfdiv_eco2.toml`` for release
+1.3, ``signoff/dfdiv_eco.toml`` for release 1.2 and ``signoff/dfdiv.toml`` for
+release 1.1, in modes ``func`` and
 ``shift``, and the final netlist is proved equal to the RTL by equivalence
 checking. Scripts of the project cover the scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
