@@ -22,6 +22,10 @@ SYNTH_SUMMARY = FLOW-040
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_RUN          = $(OPENROAD_EXE) -exit -no_init
 
+# The coupling stage takes laypnr's coupling check, the extraction with
+# coupling pairs and its trials from this file.
+export COUPLING_HOOKS = $(abspath $(TOOLS_DIR)/coupling.tcl)
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
