@@ -64,21 +64,29 @@ $(PATCH_ROUTE_DIR)/5_route.odb: $(STAMPS)/$(PATCH_NAME)_route.sha256
 # ----------------------------------------------------------------------------
 
 # The nets ahead of set and reset pins that the repair flags for coupling get
-# a nearer or stronger driver and wider spacing on the routed database.
-# A patch takes this stage when PATCH_LAST_DIR names its folder.
+# a strong buffer beside their driver, or wider spacing where one neighbour
+# carries most of their coupling, on the routed database. A patch takes this
+# stage when PATCH_LAST_DIR names its folder.
+COUPLING_BUFFER          ?= BUFx12f_ASAP7_75t_R
+COUPLING_NEIGHBOUR_SHARE ?= 0.3
+COUPLING_ROUNDS          ?= 3
+
+COUPLING_SETTINGS = COUPLING_BUFFER=$(COUPLING_BUFFER) COUPLING_NEIGHBOUR_SHARE=$(COUPLING_NEIGHBOUR_SHARE) \
+                    COUPLING_ROUNDS=$(COUPLING_ROUNDS)
+
 patch-coupling: $(PATCH_COUPLING_DIR)/5_route.odb
 
 $(eval $(call stamp,$(PATCH_NAME)_coupling,$(PATCH_ROUTE_DIR)/5_route.odb $(PATCH_ROUTE_DIR)/5_route.sdc \
-                                flow/coupling_eco.tcl))
+                                flow/coupling_eco.tcl $(TOOLS_DIR)/coupling.tcl,$(COUPLING_SETTINGS)))
 
 $(PATCH_COUPLING_DIR)/5_route.odb: $(STAMPS)/$(PATCH_NAME)_coupling.sha256
 	rm -rf $(@D)
 	@mkdir -p $(@D)/logs
 	cp $(PATCH_ROUTE_DIR)/5_route.sdc $(@D)/
 	$(ORFS) $(call patch_dirs,coupling) run RUN_SCRIPT=$(abspath flow/coupling_eco.tcl) RUN_LOG_NAME_STEM=coupling_eco \
-	  COUPLING_START=$(abspath $(PATCH_ROUTE_DIR)/5_route.odb) > /dev/null \
-	  || { grep -h "^Error\|^Coupling" $(@D)/logs/coupling_eco.log | tail -5; exit 1; }
-	@grep -h "^Coupling" $(@D)/logs/coupling_eco.log
+	  COUPLING_START=$(abspath $(PATCH_ROUTE_DIR)/5_route.odb) $(COUPLING_SETTINGS) > /dev/null \
+	  || { grep -h "^Error\|^Coupling" $(@D)/logs/coupling_eco.log | tail -8; exit 1; }
+	@grep -h "^Coupling check\|^Coupling round\|^Coupling route\|^Coupling timing after" $(@D)/logs/coupling_eco.log
 
 # ----------------------------------------------------------------------------
 # Final layout
