@@ -16,7 +16,7 @@ PATCH2_SETTINGS = PATCH_NAME=patch2 PATCH_FILES="eco/regport.patch eco/short_res
 ifeq ($(PATCH_NAME),patch2)
 PATCH_FROZEN_TARGET = patch2-frozen
 PATCH_FROZEN_FLAGS  = --start '$$build/patch/final/dfdiv_final.def' \
-                      --reason 'the patch removes {removed} cells of release 1.2, the dead gates of the rewired cones, and adds {flops} flops; new flops hang on the existing clock trees'
+                      --reason 'the patch removes {removed} cells of release 1.2, the dead gates of the rewired cones of the reset-span gating, and adds {flops} flops, so the clock trees keep their sinks; the coupling stage adds only buffers'
 endif
 
 PATCH2_SOURCE_TARGETS = patch2-copy patch2-synth
