@@ -31,9 +31,12 @@ before its RTL was written, and R4-4 from a proof on its RTL. Because R4-4
 was fixed only for a ``reg_clk`` of at least two ``clk`` periods, the flush
 was redesigned as a toggled tag, and R5-1 to R5-3 come from a reading of that
 design, given the proof traces and the Interface, before its RTL was written.
-R5-4 comes from a proof on its RTL. The table below gives each finding with
-its severity, its fix or the reason for none, and the test or run that covers
-it.
+R5-4 comes from a proof on its RTL. R6-1 to R6-11 come from a reading of the
+release 1.3 proposal, given the traced short-reset failures, the RTL of
+release 1.2, the Interface and the constraints, before its RTL was written;
+two of its questions were settled in a scratch simulation. The table below
+gives each finding with its severity, its fix or the reason for none, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +321,113 @@ it.
        The core leaves its reset with the echo at zero and sees at most that
        one change.
      - The proofs on mutant 108 with ``reg_clk`` free.
+
+   * - R6-1
+     - high
+     - After an ``rst_n`` pulse that no ``clk`` edge samples low, the
+       synchronizer is released at the second edge after the rise, while
+       ``rst`` takes effect only at the third. ``issue_ready``, gated by the
+       synchronizer output, was high in between, and a transfer at the third
+       edge was lost. A scratch bench lost 34 of 108 transfers, for pulses
+       between edges, a fall or rise at an edge and back-to-back pulses three
+       and four edges apart.
+     - ``issue_ready`` is gated by the core's reset span, which stays high
+       until ``rst`` has been released, so an edge that samples ``rst`` high
+       always comes first. After the span falls, ``issue_ready`` rises in the
+       first idle cycle with ENABLE set, as before. In ``test_mode`` the
+       expression is unchanged.
+     - Bench case ``short_reset`` in runs 5, 11 and 12.
+   * - R6-2
+     - high
+     - The register side has the same window. After a ``reg_rst_n`` pulse
+       that no ``reg_clk`` edge samples low, an access that finished at the
+       second edge after the rise was acknowledged, which the Interface's
+       table rules out for an access in progress. The scratch bench showed it
+       in 12, 6 and 2 of 140 trials at ``reg_clk`` periods of 10, 0.851 and
+       0.3 ns.
+     - ``reg_ack`` and ``reg_rdata`` are gated by the register domain's reset
+       span. The tag, link and flush logic is unchanged, and the access that
+       finished counts as performed and not acknowledged, which the Interface
+       allows. The synchronizer output, now unread, is removed.
+     - Bench case ``short_reset``, register trials swept over the access.
+   * - R6-3
+     - low
+     - The proposal rejected ``!rst`` as the gate for a hazard, which the
+       output timing covers. The real reason is a runt pulse whose fall the
+       first pipeline flop misses while the synchronizer catches the rise:
+       ``rst`` then rises one edge later and leaves the window open.
+     - The span keeps the first pipeline flop in its gate, which covers that
+       case. The reason is recorded here.
+     - Analysis only; an RTL simulation cannot make a flop miss an edge.
+   * - R6-4
+     - medium
+     - For such a runt pulse the span can dip low just after an edge, so
+       ``issue_ready`` can pulse and the set of the register port's core reset
+       catcher can be released briefly. The Interface gave no lower bound on
+       a reset pulse.
+     - The Interface sets a minimum reset pulse of 0.5 ns, which covers the
+       minimum pulse width of the synchronizer flops' reset pin at SS, and the
+       span's freedom from glitches is claimed only for such pulses. The
+       pulses that ``issue_ready`` can carry start at ``clk`` edges on timed
+       paths.
+     - Interface, section Resets; the bench's shortest pulse keeps to the
+       minimum; sign-off check slack on the ``issue_ready`` paths.
+   * - R6-5
+     - medium
+     - ``issue_ready`` now starts at the three flops of the core's reset span,
+       and the synchronizer's and pipeline's flops become port registers.
+     - On release 1.2's layout the three flops lie beside ``issue_ready_reg``
+       and the path from the synchronizer had 143.7 ps of setup slack at SS.
+       The port-register spread is bounded by the tree's skew of 13.9 ps, so
+       no flop was copied. The Specification's Ports section names the gate.
+     - Sign-off checks slack and clocks, ``make check-clocks`` on the patched
+       layout.
+   * - R6-6
+     - low
+     - No exception of the constraints covers the new ``clk`` path to
+       ``issue_ready`` or the ``reg_clk`` paths to ``reg_ack`` and
+       ``reg_rdata``; they are timed against the port budgets.
+     - None needed.
+     - Sign-off checks slack, exceptions and constrained.
+   * - R6-7
+     - low
+     - Interface and Specification wording: outputs said to come from a
+       register, ``reg_ack`` forced low only while the pin is low, pulses
+       without a clock edge promised for the register port only, the
+       synchronizer named as the gate, and the crossing reason of
+       ``rst_n`` into ``accept`` and ``issue_ready_reg``.
+     - Each is changed in the Interface, the Specification, the Integration
+       note and the release 1.3 configuration.
+     - Sign-off check crossings.
+   * - R6-8
+     - medium
+     - In ``test_mode`` a pulse that no edge samples resets nothing; the
+       Interface did not say so, and no ``test_mode`` run had short pulses.
+     - The Interface states it, and that the pins change away from clock
+       edges in ``test_mode``.
+     - Bench run ``test_mode`` with short pulses.
+   * - R6-9
+     - low
+     - A monitor that checks an output without a clock edge at the same time
+       step as the nonblocking updates reports false failures.
+     - The bench's asynchronous checks sample after a small delay, and the
+       case fails on release 1.2's RTL on both sides.
+     - Bench case ``short_reset`` on release 1.2's RTL.
+   * - R6-10
+     - low
+     - The proposal's trial counts were ambiguous and gave only core-side
+       failures.
+     - The verification record gives trials and failures per run and per
+       side.
+     - Verification record, section Short reset pulses.
+   * - R6-11
+     - low
+     - Besides ``accept`` and ``issue_ready_reg``, the patch changes the
+       cones of ``issue_ready``, ``reg_ack`` and the 32 bits of
+       ``reg_rdata``.
+     - The ECO goals were derived from the patch's own netlist difference,
+       36 rewired inputs.
+     - Sign-off checks goals and frozen, ``make patch2-equiv``.
 
 ==============================
 Coverage on the final layout
