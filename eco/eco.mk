@@ -141,3 +141,20 @@ report-patch-changes: $(PATCH_DIR)/final/dfdiv_final.def
 	python3 scripts/def_compare.py $(PATCH_BASE)/dfdiv_final.def $(PATCH_DIR)/final/dfdiv_final.def \
 	  > $(PATCH_DIR)/final/reports/changes.txt
 	@head -4 $(PATCH_DIR)/final/reports/changes.txt
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The final layout with the cells that the patch and any later ECO stage
+# added shown in red, as committed in doc/figures.
+.PHONY: patch-picture
+
+patch-picture: $(PATCH_DIR)/final/dfdiv_final.def
+	awk '/^Added cells/ {on = 1; next} /^[A-Z]/ {on = 0} on && NF {print $$1}' \
+	  $(PATCH_DIR)/route/reports/eco_layout.rpt > $(PATCH_DIR)/final/eco_cells.txt
+	if [ -f $(PATCH_LAST_DIR)/reports/coupling_eco.rpt ]; then \
+	  awk '/^Cells added/ {on = 1; next} /^[A-Z]/ {on = 0} on && NF {print $$1}' \
+	    $(PATCH_LAST_DIR)/reports/coupling_eco.rpt >> $(PATCH_DIR)/final/eco_cells.txt; fi
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=$(PATCH_DIR)/final/layout_eco.png \
+	  -rd highlight=$(PATCH_DIR)/final/eco_cells.txt

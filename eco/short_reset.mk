@@ -22,7 +22,7 @@ endif
 PATCH2_SOURCE_TARGETS = patch2-copy patch2-synth
 PATCH2_LAYOUT_TARGETS = patch2-netlist patch2-route patch2-coupling patch2-final patch2-checks \
                         patch2-check-clocks patch2-scan-sim patch2-xcheck patch2-equiv patch2-views \
-                        patch2-frozen check-patch2-frozen report-patch2-changes
+                        patch2-frozen check-patch2-frozen report-patch2-changes patch2-picture
 
 .PHONY: $(PATCH2_SOURCE_TARGETS) $(PATCH2_LAYOUT_TARGETS)
 
