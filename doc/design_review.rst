@@ -437,8 +437,9 @@ The table below names, for each finding, the test or run that covers it on
 the final layout and its result. For DR-1 to R2-2 that is the layout of
 commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, for R3-1 to
 R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
-first patched layout of release 1.2 and whole run 8, and for R5-1 to R5-4 the
-patched layout of the flush tag and whole run 9. Bench runs are named by their
+first patched layout of release 1.2 and whole run 8, for R5-1 to R5-4 the
+patched layout of the flush tag and whole run 9, and for R6-1 to R6-11 the
+layout of release 1.3 and whole run 10. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 
@@ -548,3 +549,44 @@ gate-level check on the synthesized and final netlists of run 5.
      - Proofs 108-func and ``link`` on the patched RTL, and the control of
        ``link``, which restores the register reset of the first tag design
      - proved; the control fails
+   * - R6-1
+     - Bench case ``short_reset`` after ``reg_reset`` and both
+       ``reset_overlap`` runs, in the bench check of whole run 10
+     - pass; on release 1.2's RTL 11, 9 and 7 core trials fail
+   * - R6-2
+     - Register trials of ``short_reset``, withdrawn and held, swept over
+       the access
+     - pass; on release 1.2's RTL 18 and 13 register trials fail at 10 and
+       0.851 ns
+   * - R6-3
+     - Analysis only
+     - not simulated
+   * - R6-4
+     - Interface, section Resets; the case's pulse-width check; sign-off
+       check slack of run 10
+     - minimum 0.5 ns set; every pulse of the case at least 0.5 ns (a forced
+       85 ps pulse fails the run); slack +19.0 ps at SS
+   * - R6-5
+     - Sign-off checks slack and clocks of run 10, ``make
+       patch2-check-clocks``
+     - pass; port registers within 5.3 ps (sign-off) and 7.0 ps (own check)
+       of the mean
+   * - R6-6
+     - Sign-off checks slack, exceptions and constrained of run 10
+     - pass
+   * - R6-7
+     - Sign-off check crossings of run 10
+     - pass, 10 of 10
+   * - R6-8
+     - Short-pulse trials of the ``test_mode`` runs at 10 and 0.851 ns
+     - pass, 57 and 77 trials
+   * - R6-9
+     - Bench case on release 1.2's RTL
+     - fails on both sides, with no false failure on release 1.3's RTL
+   * - R6-10
+     - Verification record, section 9
+     - trials and failures given per run and per side
+   * - R6-11
+     - Sign-off checks goals and frozen of run 10, ``make patch2-equiv``
+     - pass; 133 cells added of 193, 81 removed of 81, 329 nets rerouted of
+       414; both links exit 0

@@ -15,9 +15,10 @@ the flow. Setup and hold are the worst slack in ps over both corners of the
 functional mode, from the flow's own parasitics at the stage reached, unless
 the note says otherwise. Overflow is that of the first global route. Area is
 the cell area with the SRAMs and taps, in um2. The records of each run are in
-``cts_tree.rst`` and ``layout_first.rst``, and those of runs 13 to 15, which
+``cts_tree.rst`` and ``layout_first.rst``, those of runs 13 to 15, which
 are functional ECOs on the routed release 1.1 database with their slack from
-the ECO's own timer, in ``eco_regport.rst``.
+the ECO's own timer, in ``eco_regport.rst``, and that of run 16, the ECO on
+release 1.2 with the coupling stage's timer, in ``eco_short_reset.rst``.
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
@@ -56,6 +57,10 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
                                                                       nets_rerouted)
 15    ECO final    +15.0    0      +11.3    n/a       0      n/a      flush tag, 663 cells; whole
                                                                       run 9 SIGNOFF PASS
+16    ECO final    +10.7    0      +11.3    n/a       0      n/a      short-reset patch on release
+                                                                      1.2, 127 cells, and coupling
+                                                                      stage, 6 buffers; whole run
+                                                                      10
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
 Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are

@@ -31,3 +31,19 @@ dfdiv-eco,setup_slack_ns,0.019388
 dfdiv-eco,synth_cells,65114
 dfdiv-eco,timed_endpoints,29316
 dfdiv-eco,wire_length_um,421214
+dfdiv-eco2,bench_div128_cycles,70
+dfdiv-eco2,bench_workload_end_ns,46614
+dfdiv-eco2,bench_workload_start_ns,36639
+dfdiv-eco2,cell_area_um2,9451.41
+dfdiv-eco2,core_area_um2,15077.9
+dfdiv-eco2,die_area_um2,15624.4
+dfdiv-eco2,excepted_endpoints,1288
+dfdiv-eco2,exceptions,20
+dfdiv-eco2,hold_slack_ns,0.008837
+dfdiv-eco2,max_delays_ns,10.851
+dfdiv-eco2,period_ns,0.851
+dfdiv-eco2,power_mw,32.3894
+dfdiv-eco2,setup_slack_ns,0.019038
+dfdiv-eco2,synth_cells,65034
+dfdiv-eco2,timed_endpoints,29316
+dfdiv-eco2,wire_length_um,422946
