@@ -81,8 +81,10 @@ land 12 ps to 13 ps above it once routed, still inside the insertion window of
 305 ps to 375 ps. The design repair warned that coupling from switching
 neighbours could flip five new nets ahead of set or reset pins, the worst
 being ``eco_net_401`` (the message is quoted in the tools' README, section
-Notes from runs). This was not analysed further. The sign-off command's
-electrical check passes, and it does not judge crosstalk.
+Notes from runs). This was not analysed further here. The sign-off command's
+electrical check passes, and it does not judge crosstalk. The release 1.3
+record, section 5, lists every net ahead of a set or reset pin of this
+layout and cures the flagged ones.
 
 3 Changes against release 1.1
 =============================

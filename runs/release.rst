@@ -13,6 +13,10 @@ from an empty build folder and signs it off. The table below lists them.
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
+1.3      ``c1cb945``  issue and register handshake outputs held low   SIGNOFF PASS, 30 passed, 4 not
+                      over the whole reset span, and coupling at      applicable
+                      set and reset pins cured, as an ECO on
+                      release 1.2
 1.2      ``fdc7e07``  register-port handshake re-linked by a toggled  SIGNOFF PASS, 30 passed, 4 not
                       flush tag after either reset, as an ECO on      applicable
                       release 1.1
@@ -22,10 +26,71 @@ Release  Commit       Change                                          Fresh-clon
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Run
+-------
+
+Release 1.3 is commit ``c1cb945``. Its ``make signoff`` builds release 1.1
+and release 1.2's ECO, applies both patches to a second copy, synthesizes
+it, writes the netlist patch against release 1.2, runs the layout ECO on
+release 1.2's final database, the coupling stage and the final stage, runs
+the project's clock, scan, reset and equivalence checks of the patched
+layout and the frozen-table check, and then the whole sign-off of
+``signoff/dfdiv_eco2.toml``. The repository was cloned on 2026-12-21 into a
+new folder beside the locked limits, with no build folder and an empty home
+folder, and ``make signoff THREADS=8 CPUS=0-7`` ran there from start to end in
+61 minutes.
+
+The clone's final DEFs of release 1.1, release 1.2 and release 1.3 and its
+netlist patch of release 1.3 are byte-identical to those of whole run 10; its
+GDS differs only in the date in its header.
+
+``make signoff`` ended with exit 0 and SIGNOFF PASS: 30 checks passed, and
+antenna, rebuilt, levels and faults were not applicable. The lock check
+passed in the clone. The record check compared all 18 figures with
+``signoff.csv``, written by whole run 10, and passed. The verdict list is in
+``release13_signoff.txt``, and its last lines read::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dfdiv-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of whole run 10: setup at SS +19.0 ps, hold at FF
++8.8 ps, 65,034 synthesized cells, power 32.39 mW, and the goals cells added
+133, removed 81, moved and resized 0, nets rerouted 329. The bench check
+timed the eight runs at 59 s, with the test command running beside it.
+
+1.2 Own checks in the same run
+------------------------------
+
+=========================  =================================================
+Check                      Result
+=========================  =================================================
+``check-floorplan``        0 failed
+``check-cells``            SLVT 29.3 % synthesized, 26.9 % placed (release
+                           1.1)
+``patch2-check-clocks``    CLOCK CHECK PASSED
+``patch2-scan-sim``        SCAN PASS, 12 chains
+``patch2-xcheck``          XCHECK PASS
+``patch2-equiv``           exit 0 on both links
+``check-patch2-frozen``    the committed frozen table equals the one written
+                           from the ECO's report
+=========================  =================================================
+
+The views of release 1.3 and their arc, pin and insertion checks were run on
+the layout of whole run 10, which the clone rebuilt byte for byte, and not
+again in the clone. In a second clone of the same commit, ``.ci/run`` passed in
+full with an empty home folder (9 steps passed, 0 failed) in 52 minutes, at
+six threads on cores that the first clone did not use, while the first clone
+ran.
+
+2 Release 1.2
+=============
+
+2.1 Run
 -------
 
 Release 1.2 is commit ``fdc7e07``. Its ``make signoff`` builds release 1.1,
@@ -57,7 +122,7 @@ Its figures equal those of whole run 9: setup at SS +19.4 ps, hold at FF
 +10.2 ps, 65,114 synthesized cells, power 32.38 mW, and the goals cells added
 663, removed 445, moved and resized 0, nets rerouted 1,756.
 
-1.2 Own checks in the same run
+2.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -86,7 +151,7 @@ for the patch (patch copy, register unit tests, the proofs on mutants 111,
 105 and 108-func and of the link state, and the overlapping-reset runs)
 passed with an empty home folder.
 
-1.3 Earlier build with the level flush
+2.3 Earlier build with the level flush
 --------------------------------------
 
 An earlier build of release 1.2, commit ``9183447``, carried a level flush
@@ -99,10 +164,10 @@ and patched DEFs were byte-identical to those of run 8, and its own checks,
 ``release12_first_signoff.txt``. It was replaced by the flush tag because its
 handshake was proved only for a ``reg_clk`` of two ``clk`` periods or more.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.1 is commit ``452c236``. The repository was cloned into a new
@@ -131,7 +196,7 @@ final DEF is byte-identical to that of run 7, its GDS has the same cells and
 shapes (``strmcmp``, exit 0), and its LEF abstract, netlist and three Liberty
 models are byte-identical to those built from the layout of run 7.
 
-2.2 Own checks in the same run
+3.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -153,10 +218,10 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
@@ -187,7 +252,7 @@ clone is byte-identical to that of run 5, its GDS has the same cells and
 shapes (``strmcmp``), and the LEF abstract and the three Liberty models are
 byte-identical to those built from the layout of run 5.
 
-3.2 Own checks in the same run
+4.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -211,7 +276,7 @@ branches (411 of 414). The mutants check caught 29 of 30 mutants and 17 of
 20 control mutants, with two further control mutants proved equivalent by the
 command.
 
-3.3 Liberty excerpts
+4.3 Liberty excerpts
 --------------------
 
 The models of the release 1.0 run were byte-identical to those built from

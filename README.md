@@ -51,7 +51,7 @@ release 1.2 with `signoff/dfdiv_eco.toml`, and `make signoff-base` release
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
-| 1.3 | this commit | issue and register handshake outputs held low over the whole reset span, so a reset pulse that no clock edge samples neither loses a transfer nor acknowledges an access; coupling at asynchronous set and reset pins cured; as an ECO on release 1.2 | not yet run |
+| 1.3 | `c1cb945` | issue and register handshake outputs held low over the whole reset span, so a reset pulse that no clock edge samples neither loses a transfer nor acknowledges an access; coupling at asynchronous set and reset pins cured; as an ECO on release 1.2 | SIGNOFF PASS, 30 checks passed (record 18 of 18 equal to run 10), 4 not applicable (`runs/release.rst`) |
 | 1.2 | `fdc7e07` | register-port handshake re-linked by a toggled flush tag after either reset, as an ECO on release 1.1 | SIGNOFF PASS, 30 checks passed (record 18 of 18 equal to run 9), 4 not applicable (`runs/release.rst`) |
 | 1.1 | `452c236` | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | SIGNOFF PASS, 28 checks passed, 6 not applicable (`runs/release.rst`) |
 | 1.0 | `4a16212` | first release | SIGNOFF PASS, 29 checks passed, 5 not applicable (`runs/release.rst`) |
@@ -63,7 +63,7 @@ ended SIGNOFF OPEN on one of its ECO goals and was replaced before release;
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of release 1.3. Sign-off figures come from whole
+figures of release 1.3 (commit `c1cb945`). Sign-off figures come from whole
 run 10 (`runs/eco_short_reset.rst`, section 7), SIGNOFF PASS, on the layout
 of commit `abb755c`, which later commits leave unchanged; release 1.2's
 figures from whole run 9 stand beside them in that record.
@@ -105,7 +105,9 @@ release 1.3 only the gating of `issue_ready`, `reg_ack` and `reg_rdata` by the
 reset span, by `eco/short_reset.patch`; each is carried into the routed
 layout of the release before it as a functional ECO. Whole run 10 of
 `signoff/dfdiv_eco2.toml` signs release 1.3 off: SIGNOFF PASS, with every goal
-held and the frozen check passing.
+held and the frozen check passing, and `make signoff` in a fresh clone of
+commit `c1cb945` rebuilt it byte for byte (the GDS but for its date) and
+ended SIGNOFF PASS.
 
 Closed in release 1.3:
 
@@ -129,7 +131,8 @@ Closed in release 1.3:
   of the ECO's warning; on release 1.3's it cleared six with six buffers and
   one spacing rule, and none is left flagged.
 - `make patch-equiv` and `make patch2-equiv` end with exit 0, through the
-  patched synthesized netlist, and `make signoff` waits for them.
+  patched synthesized netlist, and `make signoff-eco` and `make signoff` wait
+  for them.
 - The `response` proof ends: PDR proves the Interface's bound given a lemma
   on the sequencer's seed reads, which k-induction proves; its three controls
   fail.
@@ -192,7 +195,8 @@ constraint, layout and slack checks, the hand-off views with their checks,
 and the equivalence of the routed netlist with the RTL. `.ci/run`, which
 installs what it needs and calls this command, passed in full in a fresh
 clone of commit `1ac5e17` (release 1.2 with its records) with an empty home
-folder, in 2,772 s; it has not yet been run in full on release 1.3.
+folder, in 2,772 s, and in a fresh clone of commit `c1cb945` (release 1.3)
+in 52 minutes at six threads.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`
 and `final`; each reruns only when the content of its inputs changes. The
