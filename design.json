@@ -29,16 +29,14 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=specials +reg_period_ns=2",
-      "+test=random +reg_period_ns=2",
-      "+test=kill +reg_period_ns=2",
+      "+test=specials,parity +reg_period_ns=2",
+      "+test=random,kill,workload +reg_period_ns=2",
       "+test=core_reset +reg_period_ns=2",
-      "+test=reg_reset",
-      "+test=registers",
-      "+test=parity +reg_period_ns=2",
-      "+test=workload +reg_period_ns=2",
+      "+test=registers,reg_reset",
       "+test=test_mode",
-      "+test=test_mode +reg_period_ns=2"
+      "+test=test_mode +reg_period_ns=0.851",
+      "+test=reset_overlap +reg_period_ns=0.851 +overlap_step_ps=1810",
+      "+test=reset_overlap +reg_period_ns=0.3 +overlap_leads=6 +overlap_step_ps=1610"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,25 +48,25 @@ module dfdiv #(
   // Resets
   // ==========================================================================
 
-  logic core_rst_n_async;
   logic rst;
-  logic reg_rst_n_async;
+  logic core_in_reset;
   logic reg_rst;
+  logic reg_in_reset;
 
   dfdiv_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_in    (rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (core_rst_n_async),
-    .rst         (rst)
+    .rst         (rst),
+    .in_reset    (core_in_reset)
   );
 
   dfdiv_reset_sync u_reg_reset (
     .clk         (reg_clk),
     .rst_n_in    (reg_rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (reg_rst_n_async),
-    .rst         (reg_rst)
+    .rst         (reg_rst),
+    .in_reset    (reg_in_reset)
   );
 
   // ==========================================================================
@@ -88,9 +88,10 @@ module dfdiv #(
   logic [5:0]   tag_reg;
   logic [5:0]   tag_held;
 
-  // Ready is gated after its register, so that no transfer completes once
-  // the core reset is asserted, even before the synchronous reset arrives.
-  assign issue_ready = issue_ready_reg && core_rst_n_async;
+  // Ready is gated after its register by the reset span, so that no
+  // transfer completes from the pin's fall until the synchronous reset has
+  // been released, even for a pulse that no edge samples low.
+  assign issue_ready = issue_ready_reg && !core_in_reset;
   assign transfer = issue_valid && issue_ready;
 
   always_ff @(posedge clk) begin
@@ -200,6 +201,11 @@ module dfdiv #(
   logic [31:0] hs_rdata;
   logic        hs_req_core;
   logic        hs_ack_reg;
+  logic        hs_flush;
+  logic        hs_flush_core;
+  logic        hs_flushed;
+  logic        hs_flushed_reg;
+  logic        core_reset_seen;
   logic        busy;
   logic        parity_error_event;
   logic        tbl_req;
@@ -211,22 +217,25 @@ module dfdiv #(
   logic [20:0] tbl_rdata;
 
   dfdiv_regport u_regport (
-    .reg_clk       (reg_clk),
-    .rst           (reg_rst),
-    .rst_n_async   (reg_rst_n_async),
-    .core_in_reset (!core_rst_n_async),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .hs_req        (hs_req),
-    .hs_write      (hs_write),
-    .hs_addr       (hs_addr),
-    .hs_wdata      (hs_wdata),
-    .hs_ack        (hs_ack_reg),
-    .hs_rdata      (hs_rdata)
+    .reg_clk         (reg_clk),
+    .rst             (reg_rst),
+    .in_reset        (reg_in_reset),
+    .core_in_reset   (core_in_reset),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .hs_req          (hs_req),
+    .hs_write        (hs_write),
+    .hs_addr         (hs_addr),
+    .hs_wdata        (hs_wdata),
+    .hs_ack          (hs_ack_reg),
+    .hs_rdata        (hs_rdata),
+    .hs_flush        (hs_flush),
+    .hs_flushed      (hs_flushed_reg),
+    .core_reset_seen (core_reset_seen)
   );
 
   dfdiv_sync u_sync_request (
@@ -243,6 +252,22 @@ module dfdiv #(
     .q   (hs_ack_reg)
   );
 
+  dfdiv_sync u_sync_flush (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (hs_flush),
+    .q   (hs_flush_core)
+  );
+
+  // Held clear while a core reset is seen, so that it shows only echoes
+  // that the core made after its reset.
+  dfdiv_sync u_sync_flushed (
+    .clk (reg_clk),
+    .rst (core_reset_seen),
+    .d   (hs_flushed),
+    .q   (hs_flushed_reg)
+  );
+
   dfdiv_regbank u_regbank (
     .clk                (clk),
     .rst                (rst),
@@ -252,6 +277,8 @@ module dfdiv #(
     .hs_wdata           (hs_wdata),
     .hs_ack             (hs_ack),
     .hs_rdata           (hs_rdata),
+    .hs_flush           (hs_flush_core),
+    .hs_flushed         (hs_flushed),
     .enable             (register_enable),
     .busy               (busy),
     .parity_error_event (parity_error_event),

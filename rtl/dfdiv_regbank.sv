@@ -13,6 +13,8 @@ module dfdiv_regbank (
   input  logic [31:0] hs_wdata,
   output logic        hs_ack,
   output logic [31:0] hs_rdata,
+  input  logic        hs_flush,
+  output logic        hs_flushed,
 
   output logic        enable,
   input  logic        busy,
@@ -35,6 +37,7 @@ module dfdiv_regbank (
   localparam logic [31:0] ID_VALUE           = 32'hDFD1_0001;
 
   logic        request_new;
+  logic        flush_pending;
   logic        recip_hit;
   logic        root_hit;
   logic        table_hit;
@@ -45,11 +48,13 @@ module dfdiv_regbank (
 
   // Address decode
   // hs_addr and hs_wdata come from the register clock domain. They have been
-  // stable for at least the two synchronizer cycles when request_new rises.
-  assign request_new = hs_req && !hs_ack && !tbl_req;
-  assign recip_hit   = hs_addr[13:8] == 6'h10;
-  assign root_hit    = hs_addr[13:9] == 5'h10;
-  assign table_hit   = recip_hit || root_hit;
+  // stable for at least the two synchronizer cycles when request_new rises,
+  // and stay so until a flush after the request has been echoed.
+  assign flush_pending = hs_flush != hs_flushed;
+  assign request_new   = hs_req && !hs_ack && !tbl_req && !flush_pending;
+  assign recip_hit     = hs_addr[13:8] == 6'h10;
+  assign root_hit      = hs_addr[13:9] == 5'h10;
+  assign table_hit     = recip_hit || root_hit;
 
   assign control_write       = request_new && hs_write && hs_addr == ADDR_CONTROL;
   assign parity_errors_write = request_new && hs_write && hs_addr == ADDR_PARITY_ERRORS;
@@ -79,6 +84,17 @@ module dfdiv_regbank (
     end else if (!hs_req) begin
       hs_ack <= 1'b0;
     end
+  end
+
+  // Flush echo
+  // Copies the synchronized tag once the side is idle with the request
+  // withdrawn, so that nothing taken before the flush can answer a request
+  // raised after it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      hs_flushed <= 1'b0;
+    else if (flush_pending && !hs_req && !hs_ack && !tbl_req)
+      hs_flushed <= hs_flush;
   end
 
   always_ff @(posedge clk) begin

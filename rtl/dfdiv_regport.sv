@@ -6,7 +6,7 @@
 module dfdiv_regport (
   input  logic        reg_clk,
   input  logic        rst,
-  input  logic        rst_n_async,
+  input  logic        in_reset,
   input  logic        core_in_reset,
 
   input  logic        reg_req,
@@ -21,42 +21,61 @@ module dfdiv_regport (
   output logic [13:0] hs_addr,
   output logic [31:0] hs_wdata,
   input  logic        hs_ack,
-  input  logic [31:0] hs_rdata
+  input  logic [31:0] hs_rdata,
+  output logic        hs_flush,
+  input  logic        hs_flushed,
+  output logic        core_reset_seen
 );
 
   logic        ack_reg;
   logic [31:0] rdata_reg;
+  logic        linked;
+  logic        flush_due;
+  logic        flush_open;
+  logic        core_reset_stage;
+  logic        restart;
   logic        start;
   logic        finish;
-  logic        core_reset_seen;
-  logic        abandoned;
 
-  // Handshake sequence
-  // A request is raised only once the acknowledge of the previous one has
-  // been seen low, and the reg_req cycle after reg_ack counts as a new one.
-  assign start  = !rst && !hs_req && reg_req && !ack_reg && !hs_ack;
-  assign finish = hs_req && hs_ack;
+  // Link control
+  // hs_flush is a tag, toggled to start a flush. The core copies it to
+  // hs_flushed once it is idle and sees the request withdrawn, and takes no
+  // request while the two differ. Either reset withdraws the request and
+  // makes a flush due, and the port links again only once a flush started
+  // after the reset has been echoed.
+  // A flush starts only when the last one has been echoed, so that at most
+  // one change of the tag is in flight and no echo can answer a later tag.
+  // The register reset starts one at once by loading the inverted echo,
+  // which also gives the tag a value at power-up. Loading zero put a second
+  // change in flight, and the port linked on the echo of the first. While a
+  // core reset is seen, the echo can still show a value from before that
+  // reset, so the tag is loaded with one instead. The core leaves its reset
+  // with the echo at zero and sees at most that one change.
+  assign flush_open = hs_flush != hs_flushed;
+  assign restart    = rst || core_reset_seen;
+  assign start      = linked && !restart && reg_req && !hs_req && !ack_reg && !hs_ack;
+  assign finish     = hs_req && hs_ack && !restart;
 
-  // A reset of this domain alone does not cut a handshake short. The request
-  // stays up until its acknowledge arrives, and that acknowledge is dropped.
-  // Dropping hs_req at once left the acknowledge on its way, and the next
-  // request took it as its own, with the old read data. hs_req is cleared
-  // only while the core domain is in reset too, as at power-up.
   always_ff @(posedge reg_clk) begin
-    if (rst && core_reset_seen) begin
+    if (restart) begin
       hs_req    <= 1'b0;
+      linked    <= 1'b0;
       ack_reg   <= 1'b0;
-      abandoned <= 1'b0;
+      flush_due <= 1'b1;
+      if (rst)
+        hs_flush <= core_reset_seen || !hs_flushed;
     end else begin
-      ack_reg <= finish && !rst && !abandoned;
+      ack_reg <= finish;
       if (start)
         hs_req <= 1'b1;
       else if (finish)
         hs_req <= 1'b0;
-      if (finish)
-        abandoned <= 1'b0;
-      else if (rst && hs_req)
-        abandoned <= 1'b1;
+      if (flush_due && !flush_open) begin
+        hs_flush  <= !hs_flush;
+        flush_due <= 1'b0;
+      end
+      if (!flush_due && !flush_open && !hs_ack)
+        linked <= 1'b1;
     end
   end
 
@@ -77,19 +96,25 @@ module dfdiv_regport (
   end
 
   // Core reset catcher
-  // Set asynchronously by any core reset, however short, and cleared when a
-  // request is raised. An acknowledge that arrives after a core reset may
-  // belong to an access the reset has undone, so it is suppressed and the
-  // still-pending request is raised again.
+  // Set asynchronously while the core is in reset, up to the release of its
+  // synchronous reset, and released through two reg_clk stages. Until then
+  // the port restarts at every edge, reg_ack is held low and the echo
+  // synchronizer is held clear, since the core reset clears the echo.
   always_ff @(posedge reg_clk or posedge core_in_reset) begin
-    if (core_in_reset)
-      core_reset_seen <= 1'b1;
-    else if (start)
-      core_reset_seen <= 1'b0;
+    if (core_in_reset) begin
+      core_reset_stage <= 1'b1;
+      core_reset_seen  <= 1'b1;
+    end else begin
+      core_reset_stage <= 1'b0;
+      core_reset_seen  <= core_reset_stage;
+    end
   end
 
   // Output gating
-  assign reg_ack   = ack_reg && rst_n_async && !core_reset_seen;
+  // The domain's reset span holds the acknowledge low from the pin's fall
+  // until the synchronous reset has been released, so that an access that
+  // finishes while a short pulse is still on its way is not acknowledged.
+  assign reg_ack   = ack_reg && !in_reset && !core_reset_seen;
   assign reg_rdata = reg_ack ? rdata_reg : 32'd0;
 
 endmodule

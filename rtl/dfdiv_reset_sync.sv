@@ -7,8 +7,8 @@ module dfdiv_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_async,
-  output logic rst
+  output logic rst,
+  output logic in_reset
 );
 
   // Release synchronizer
@@ -38,7 +38,13 @@ module dfdiv_reset_sync (
   end
 
   // Test mode bypass
-  assign rst_n_async = test_mode ? rst_n_in : release_stage2;
-  assign rst         = test_mode ? !rst_n_in : !pipeline_stage2;
+  assign rst = test_mode ? !rst_n_in : !pipeline_stage2;
+
+  // Reset span
+  // High from the pin's fall until the synchronous reset has been released.
+  // It gates the domain's handshake outputs and is read by the other clock.
+  // For a pulse no shorter than the Interface's minimum, each of the three
+  // stages falls at an edge of its own, so the span does not glitch.
+  assign in_reset = test_mode ? !rst_n_in : !(release_stage2 && pipeline_stage1 && pipeline_stage2);
 
 endmodule

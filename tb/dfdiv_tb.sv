@@ -14,11 +14,13 @@ module dfdiv_tb;
 
   // The synchronous reset reaches the result registers at the fourth edge
   // after rst_n falls at the latest, so the outputs must read zero from the
-  // fifth edge sampled low.
+  // fifth edge after the fall.
   localparam int CLEAR_EDGES    = 5;
   localparam int LEAVE_EDGES    = 5;
   localparam int DIV128_BOUND   = 90;
   localparam int REG_TIMEOUT    = 100;
+  localparam int RELINK_CLK     = 30;
+  localparam int RELINK_REG_CLK = 16;
   localparam int RESULT_TIMEOUT = 2000;
   localparam int STALL_LIMIT    = 5000;
   localparam int KILL_READY     = 3;
@@ -142,18 +144,51 @@ module dfdiv_tb;
     end
   endtask
 
+  // reg_clk phase
+  // The first reg_clk rise lags the first clk rise by reg_phase_ps. It comes
+  // from +reg_phase_ps, or else is drawn from the run's plusargs and seed, so
+  // that the runs meet the clocks at different phases. Equal periods keep one
+  // phase for the whole run, so tests with quiet points between trials move
+  // it with shift_reg_phase, which stretches one low phase of reg_clk.
+  int reg_phase_ps;
+  int reg_stretch_ps;
+
+  function automatic int text_hash(input string text);
+    logic [31:0] hash = 32'd5381;
+    foreach (text[index])
+      hash = hash * 33 + 32'(text[index]);
+    return int'(hash[30:0]);
+  endfunction
+
+  task automatic draw_reg_phase(input string test);
+    int clk_ps = int'(clk_period_ns * 1000.0);
+    if (!$value$plusargs("reg_phase_ps=%d", reg_phase_ps))
+      reg_phase_ps = int'((32'(text_hash($sformatf("%s %0.3f", test, reg_period_ns))) ^ $urandom()) %
+                          32'(clk_ps));
+    reg_stretch_ps = 0;
+  endtask
+
   task automatic run_reg_clock();
     int period_ps = int'(reg_period_ns * 1000.0);
     int high_ps   = period_ps / 2;
+    int low_ps;
 
-    // start out of phase with clk
-    #0.377;
+    #(reg_phase_ps / 1000.0);
     forever begin
-      #((period_ps - high_ps - 1) / 1000.0);
+      low_ps = period_ps - high_ps - 1 + reg_stretch_ps;
+      reg_stretch_ps = 0;
+      #(low_ps / 1000.0);
       -> reg_sample;
       #0.001 reg_clk = 1'b1;
       #(high_ps / 1000.0) reg_clk = 1'b0;
     end
+  endtask
+
+  // Returns at the first reg_clk rise after the stretched low phase.
+  task automatic shift_reg_phase(input int shift_ps);
+    @(posedge reg_clk);
+    reg_stretch_ps = shift_ps;
+    @(posedge reg_clk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -176,6 +211,7 @@ module dfdiv_tb;
   longint  edge_number;
   bit      core_checking;
   int      core_low_edges;
+  realtime core_strobe_time;
   bit      outputs_cleared;
   enable_t enable_state;
   longint  last_progress_edge;
@@ -204,6 +240,13 @@ module dfdiv_tb;
   int      max_latency [2][2];
   longint  ready_deadline;
   bit      ready_seen;
+
+  // core reset span, from the rst_n fall to the edge that leaves reset
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit      core_reset_pending;
+  longint  core_fall_edge;
+  longint  core_leave_first;
+  longint  core_leave_last;
 
   // outputs at the previous strobe
   logic         previous_valid;
@@ -262,24 +305,97 @@ module dfdiv_tb;
     last_progress_edge = edge_number;
   endtask
 
+  // Core reset span (Interface, section Resets)
+  // Outside test_mode the core domain is in reset from the fall of rst_n,
+  // also when no clk edge samples the pin low, until the fourth edge after
+  // the pin rises, or the fifth when it rises close to an edge. A rise
+  // between a strobe and its edge may already count that edge. In test_mode
+  // the domain is in reset while the pin is low.
+  always @(negedge rst_n)
+    if (!test_mode) begin
+      if (!core_reset_pending) begin
+        core_reset_pending = 1'b1;
+        core_fall_edge     = edge_number;
+      end
+      core_leave_first = NEVER;
+      core_leave_last  = NEVER;
+      if (enable_state != CHANGING)
+        enable_state = DISABLED;
+    end
+
+  always @(posedge rst_n)
+    if (!test_mode && core_reset_pending) begin
+      core_leave_first = edge_number + LEAVE_EDGES - 1 -
+                         longint'($realtime - core_strobe_time < 0.0015);
+      core_leave_last  = edge_number + LEAVE_EDGES;
+    end
+
+  // The domain is surely in reset in the cycle that follows the given edge.
+  function automatic bit core_surely_in_reset(input longint cycle);
+    if (test_mode)
+      return rst_n !== 1'b1;
+    return core_reset_pending && (rst_n !== 1'b1 || cycle < core_leave_first);
+  endfunction
+
+  // cycle that the current time step belongs to, counted by its edge
+  function automatic longint core_cycle();
+    return edge_number - longint'($realtime - core_strobe_time < 0.0005);
+  endfunction
+
+  // issue_ready between edges
+  // Sampled 1 ps after each change, once the nonblocking updates of the time
+  // step have settled, since a reset flop drives it through a gate.
+  always @(rst_n or issue_ready) begin : core_reset_ready
+    #0.001;
+    if (core_checking && issue_ready !== 1'b0 && core_surely_in_reset(core_cycle()))
+      fail($sformatf("issue_ready %b between edges while the core domain is in reset (rst_n %b, fell after edge %0d)",
+                     issue_ready, rst_n, core_fall_edge));
+  end
+
   always @(core_sample) begin : core_monitor
     bit result_now;
     bit in_reset_window;
+    bit reset_effect;
     edge_number++;
+    core_strobe_time = $realtime;
 
     // reset bookkeeping
-    if (rst_n !== 1'b1) begin
-      core_low_edges++;
-      if (core_low_edges == 1 && enable_state != CHANGING)
-        enable_state = DISABLED;
-      if (core_low_edges >= CLEAR_EDGES) begin
-        core_checking   = 1'b1;
-        outputs_cleared = 1'b1;
+    if (test_mode) begin
+      if (rst_n !== 1'b1) begin
+        core_low_edges++;
+        if (core_low_edges == 1 && enable_state != CHANGING)
+          enable_state = DISABLED;
+      end else begin
+        core_low_edges = 0;
       end
+      reset_effect    = core_low_edges >= CLEAR_EDGES;
+      in_reset_window = core_low_edges > 0 && !reset_effect;
     end else begin
-      core_low_edges = 0;
+      // a fall that the always block above missed, as at power-on
+      if (rst_n !== 1'b1 && !core_reset_pending) begin
+        core_reset_pending = 1'b1;
+        core_fall_edge     = edge_number - 1;
+        core_leave_first   = NEVER;
+        core_leave_last    = NEVER;
+        if (enable_state != CHANGING)
+          enable_state = DISABLED;
+      end
+      reset_effect    = core_reset_pending && edge_number >= core_fall_edge + CLEAR_EDGES;
+      in_reset_window = core_reset_pending && !reset_effect;
     end
-    in_reset_window = core_low_edges > 0 && core_low_edges < CLEAR_EDGES;
+    if (reset_effect) begin
+      core_checking   = 1'b1;
+      outputs_cleared = 1'b1;
+
+      // Operation dropped by the reset. One transferred after the fall is
+      // kept, so that a transfer the reset swallowed shows as a lost result.
+      if (expect_valid && (test_mode || expect_issue_edge <= core_fall_edge)) begin
+        expect_valid = 1'b0;
+        reset_drops++;
+      end
+    end
+    if (core_reset_pending && reset_effect && rst_n === 1'b1 && edge_number > core_leave_last)
+      core_reset_pending = 1'b0;
 
     if (core_checking) begin
       // result port
@@ -303,12 +419,6 @@ module dfdiv_tb;
                     in_reset_window);
       end
 
-      // operation dropped by a reset
-      if (core_low_edges >= CLEAR_EDGES && expect_valid) begin
-        expect_valid = 1'b0;
-        reset_drops++;
-      end
-
       // kill of the operation in flight
       if (expect_valid && expect_kill_edge >= 0 && edge_number >= expect_kill_edge + 2) begin
         expect_valid   = 1'b0;
@@ -327,13 +437,16 @@ module dfdiv_tb;
         ready_seen = 1'b1;
         if (rst_n !== 1'b1)
           fail($sformatf("edge %0d: issue_ready high while rst_n is low", edge_number));
+        else if (core_surely_in_reset(edge_number - 1))
+          fail($sformatf("edge %0d: issue_ready high while the core domain is in reset (rst_n fell after edge %0d, leaves reset at edge %0d at the earliest)",
+                         edge_number, core_fall_edge, core_leave_first));
         if (expect_valid || result_now)
           fail($sformatf("edge %0d: issue_ready high while %s is in flight", edge_number, expect_label));
         if (enable_state == DISABLED)
           fail($sformatf("edge %0d: issue_ready high while CONTROL.ENABLE is clear", edge_number));
       end
       if (ready_deadline >= 0 && edge_number >= ready_deadline) begin
-        if (!ready_seen && rst_n === 1'b1)
+        if (!ready_seen && rst_n === 1'b1 && !(core_reset_pending || core_fall_edge >= ready_deadline - KILL_READY))
           fail($sformatf("edge %0d: issue_ready not back within %0d cycles of the kill sampled at edge %0d",
                          edge_number, KILL_READY, ready_deadline - KILL_READY));
         ready_deadline = -1;
@@ -346,6 +459,9 @@ module dfdiv_tb;
 
       // transfer
       if (issue_valid === 1'b1 && issue_ready === 1'b1) begin
+        if (expect_valid)
+          fail($sformatf("edge %0d: %s transferred while %s from edge %0d has returned no result",
+                         edge_number, drive_label, expect_label, expect_issue_edge));
         expect_valid      = 1'b1;
         expect_vector     = drive_vector;
         expect_label      = drive_label;
@@ -374,20 +490,73 @@ module dfdiv_tb;
   logic    previous_ack;
   realtime core_fall_time;
   realtime core_rise_time;
+  realtime reg_rise_time;
   int      acks;
 
   always @(negedge rst_n) core_fall_time = $realtime;
   always @(posedge rst_n) core_rise_time = $realtime;
+  always @(posedge reg_rst_n) reg_rise_time = $realtime;
+
+  // register reset span, from the reg_rst_n fall to the edge that leaves reset
+  longint  reg_edge_number   = 0;
+  realtime reg_strobe_time   = 0;
+  bit      reg_reset_pending = 1'b0;
+  longint  reg_fall_edge     = -1;
+  longint  reg_leave_first   = NEVER;
+  longint  reg_leave_last    = NEVER;
+
+  // Register reset span (Interface, section Resets)
+  // Counted as for the core domain, in reg_clk edges. Outside test_mode the
+  // domain is in reset from the fall of reg_rst_n, also when no reg_clk edge
+  // samples the pin low, until the fourth edge after the rise, or the fifth
+  // when it rises close to an edge. In test_mode the domain is in reset
+  // while the pin is low.
+  always @(negedge reg_rst_n)
+    if (!test_mode) begin
+      if (!reg_reset_pending) begin
+        reg_reset_pending = 1'b1;
+        reg_fall_edge     = reg_edge_number;
+      end
+      reg_leave_first = NEVER;
+      reg_leave_last  = NEVER;
+    end
+
+  always @(posedge reg_rst_n)
+    if (!test_mode && reg_reset_pending) begin
+      reg_leave_first = reg_edge_number + LEAVE_EDGES - 1 -
+                        longint'($realtime - reg_strobe_time < 0.0015);
+      reg_leave_last  = reg_edge_number + LEAVE_EDGES;
+    end
+
+  // The register domain is surely in reset in the cycle after the given edge.
+  function automatic bit reg_surely_in_reset(input longint cycle);
+    if (test_mode)
+      return reg_rst_n !== 1'b1;
+    return reg_reset_pending && (reg_rst_n !== 1'b1 || cycle < reg_leave_first);
+  endfunction
+
+  function automatic longint reg_cycle();
+    return reg_edge_number - longint'($realtime - reg_strobe_time < 0.0005);
+  endfunction
 
   // The register domain may still acknowledge an access that was under way
-  // when rst_n fell, until the core reset has passed both synchronizers.
+  // when rst_n fell, until the core reset has passed both synchronizers. That
+  // holds for a pulse shorter than the synchronizers as well, so the window
+  // after the fall is kept when rst_n has already risen. In test_mode the
+  // synchronizers are bypassed and no reg_ack may come while rst_n is low. A
+  // fall in the time step of the strobe itself is not counted.
   function automatic bit core_blocks_ack();
+    bit seen = $realtime - core_fall_time > 4 * clk_period_ns + 3 * reg_period_ns;
+    if (test_mode)
+      return rst_n !== 1'b1 && core_fall_time < $realtime;
     if (rst_n !== 1'b1)
-      return $realtime - core_fall_time > 4 * clk_period_ns + 3 * reg_period_ns;
-    return core_rise_time > core_fall_time && $realtime - core_rise_time < 4 * clk_period_ns;
+      return seen;
+    return seen && core_rise_time > core_fall_time && $realtime - core_rise_time < 4 * clk_period_ns;
   endfunction
 
   always @(reg_sample) begin : reg_monitor
+    reg_edge_number++;
+    reg_strobe_time = $realtime;
     if (reg_rst_n !== 1'b1) begin
       reg_low_edges++;
       if (reg_low_edges >= 4)
@@ -395,6 +564,16 @@ module dfdiv_tb;
     end else begin
       reg_low_edges = 0;
     end
+
+    // a fall that the always block above missed, as at power-on
+    if (!test_mode && reg_rst_n !== 1'b1 && !reg_reset_pending) begin
+      reg_reset_pending = 1'b1;
+      reg_fall_edge     = reg_edge_number - 1;
+      reg_leave_first   = NEVER;
+      reg_leave_last    = NEVER;
+    end
+    if (reg_reset_pending && reg_rst_n === 1'b1 && reg_edge_number > reg_leave_last)
+      reg_reset_pending = 1'b0;
 
     if (reg_checking) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
@@ -408,6 +587,9 @@ module dfdiv_tb;
           fail("reg_ack high for two cycles");
         if (reg_rst_n !== 1'b1)
           fail("reg_ack high while reg_rst_n is low");
+        else if (reg_surely_in_reset(reg_edge_number - 1))
+          fail($sformatf("reg_clk edge %0d: reg_ack high while the register domain is in reset (reg_rst_n fell after edge %0d, leaves reset at edge %0d at the earliest)",
+                         reg_edge_number, reg_fall_edge, reg_leave_first));
         if (core_blocks_ack())
           fail("reg_ack high while the core domain is in reset");
         if (reg_write === 1'b1 && reg_rdata !== '0)
@@ -419,9 +601,52 @@ module dfdiv_tb;
     previous_ack = reg_ack;
   end
 
+  // reg_ack and reg_rdata must be zero while the register domain is in
+  // reset, between edges too, so they are checked 1 ps after every change of
+  // the three, once the nonblocking updates of the time step have settled.
+  always @(reg_rst_n or reg_ack or reg_rdata) begin : reg_reset_outputs
+    #0.001;
+    if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
+      if (reg_rst_n === 1'b0)
+        fail($sformatf("reg_ack %b and reg_rdata %h while reg_rst_n is low", reg_ack, reg_rdata));
+      else if (reg_checking && reg_surely_in_reset(reg_cycle()))
+        fail($sformatf("reg_ack %b and reg_rdata %h between edges while the register domain is in reset (reg_rst_n fell after reg_clk edge %0d)",
+                       reg_ack, reg_rdata, reg_fall_edge));
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Register access
   // --------------------------------------------------------------------------
+
+  // A requester waits the longer of REG_TIMEOUT reg_clk cycles and the
+  // re-link bound of RELINK_CLK clk plus RELINK_REG_CLK reg_clk cycles. The
+  // wait starts with the request and starts again when the later domain leaves
+  // reset, taken as LEAVE_EDGES edges of its clock after its pin rises. No
+  // limit runs while either pin is low.
+  function automatic real reg_ack_limit_ns();
+    real cycles = REG_TIMEOUT * reg_period_ns;
+    real relink = RELINK_CLK * clk_period_ns + RELINK_REG_CLK * reg_period_ns;
+    return cycles > relink ? cycles : relink;
+  endfunction
+
+  function automatic bit reg_ack_overdue(input realtime request_time);
+    realtime start      = request_time;
+    realtime core_leave = core_rise_time + LEAVE_EDGES * clk_period_ns;
+    realtime reg_leave  = reg_rise_time + LEAVE_EDGES * reg_period_ns;
+    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1)
+      return 1'b0;
+    if (core_leave > start)
+      start = core_leave;
+    if (reg_leave > start)
+      start = reg_leave;
+    return $realtime - start > reg_ack_limit_ns();
+  endfunction
+
+  function automatic string reg_ack_late();
+    return $sformatf("no reg_ack within %0.3f ns of the request or of both domains leaving reset",
+                     reg_ack_limit_ns());
+  endfunction
 
   // With hold_request set the requester keeps reg_req high from one access to
   // the next and only changes the address and data, as a bus bridge does.
@@ -429,29 +654,30 @@ module dfdiv_tb;
 
   task automatic reg_access(input bit write, input logic [13:0] address,
                             input logic [31:0] data, output logic [31:0] read_data);
-    int waited = 0;
+    realtime request_time;
     @(negedge reg_clk);
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
     reg_wdata = write ? data : $urandom();
+    request_time = $realtime;
     if (write && address == CONTROL)
       enable_state = CHANGING;
     forever begin
       @(reg_sample);
       if (reg_ack === 1'b1)
         break;
-      if (reg_rst_n === 1'b1 && rst_n === 1'b1)
-        waited++;
-      if (waited > REG_TIMEOUT) begin
-        fail($sformatf("no reg_ack within %0d cycles for %s of %h",
-                       REG_TIMEOUT, write ? "write" : "read", address));
+      if (reg_ack_overdue(request_time)) begin
+        fail($sformatf("%s for %s of %h", reg_ack_late(), write ? "write" : "read", address));
         break;
       end
     end
     read_data = reg_rdata;
+
+    // A write acknowledged inside a core reset was performed before it, and
+    // the reset clears ENABLE.
     if (write && address == CONTROL)
-      enable_state = data[0] ? ENABLED : DISABLED;
+      enable_state = data[0] && !core_surely_in_reset(edge_number) ? ENABLED : DISABLED;
     if (!hold_request) begin
       @(negedge reg_clk);
       reg_req = 1'b0;
@@ -483,7 +709,7 @@ module dfdiv_tb;
   // address and data just after the edge at which it samples reg_ack.
   task automatic bridge_access(input bit write, input logic [13:0] address,
                                input logic [31:0] data, output logic [31:0] read_data);
-    int waited = 0;
+    realtime request_time = $realtime;
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
@@ -492,10 +718,8 @@ module dfdiv_tb;
       @(reg_sample);
       if (reg_ack === 1'b1)
         break;
-      waited++;
-      if (waited > REG_TIMEOUT) begin
-        fail($sformatf("bridge: no reg_ack within %0d cycles for %s of %h",
-                       REG_TIMEOUT, write ? "write" : "read", address));
+      if (reg_ack_overdue(request_time)) begin
+        fail($sformatf("bridge: %s for %s of %h", reg_ack_late(), write ? "write" : "read", address));
         break;
       end
     end
@@ -862,12 +1086,12 @@ module dfdiv_tb;
 
     // reset while an operation finishes: the right result or none
     foreach (fractions[step]) begin
+      int latency;
+      issue_vector(16 + step);
+      wait_idle();
+      latency = last_latency;
       for (int before_result = -1; before_result <= 2; before_result++) begin
-        int latency;
         longint issue_edge;
-        issue_vector(16 + step);
-        wait_idle();
-        latency = last_latency;
         issue_vector(16 + step);
         issue_edge = last_transfer_edge;
         while (edge_number < issue_edge + latency - before_result - 1)
@@ -931,6 +1155,38 @@ module dfdiv_tb;
       wait_idle();
       if (results != results_before + 1)
         fail($sformatf("no result for the operation issued %0d cycles after the reset", delay));
+    end
+
+    // Issue at each cycle of a window after the reset
+    // Every round follows a decimal128 divide and varies the reset length
+    // and the issue cycle, so that a multiply still running from before the
+    // reset would meet the first multiply of the new operation.
+    for (int length = 0; length < 4; length++) begin
+      for (int delay = 16; delay < 48; delay++) begin
+        int results_before;
+        issue_vector(0);
+        wait_idle();
+        results_before = results;
+        rst_n = 1'b0;
+        fork
+          begin
+            wait_core_edges(CLEAR_EDGES + 14 + length);
+            rst_n = 1'b1;
+          end
+          begin
+            wait_core_edges(2);
+            enable_unit();
+          end
+          begin
+            wait_core_edges(CLEAR_EDGES + 14 + length + delay);
+            issue_vector(40 + delay % 16);
+          end
+        join
+        wait_idle();
+        if (results != results_before + 1)
+          fail($sformatf("no result for the operation issued %0d cycles after a reset of %0d cycles",
+                         delay, CLEAR_EDGES + 14 + length));
+      end
     end
 
     // reset in mid-traffic, then the tables must still hold
@@ -1029,6 +1285,7 @@ module dfdiv_tb;
     reg_expect(CONTROL, 32'h1, "CONTROL after register reset");
     reg_expect(PARITY_ERRORS, 32'h0000_0777, "PARITY_ERRORS after register reset");
     run_vectors(40, 24, 1);
+    test_short_reset();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1222,8 +1479,8 @@ module dfdiv_tb;
   // requester then either drops reg_req or asks for PARITY_ERRORS in the
   // first cycle after the reset, which must return that register alone.
   task automatic reset_under_request(input bit move_on, input logic [31:0] counter);
-    int acks_before;
-    int waited = 0;
+    int      acks_before;
+    realtime request_time;
     @(negedge reg_clk);
     reg_req   = 1'b1;
     reg_write = 1'b0;
@@ -1235,13 +1492,13 @@ module dfdiv_tb;
     acks_before = acks;
     if (move_on) begin
       reg_addr = PARITY_ERRORS;
+      request_time = $realtime;
       forever begin
         @(reg_sample);
         if (reg_ack === 1'b1)
           break;
-        waited++;
-        if (waited > REG_TIMEOUT) begin
-          fail("no reg_ack for the request made after a test-mode register reset");
+        if (reg_ack_overdue(request_time)) begin
+          fail($sformatf("%s for the request made after a test-mode register reset", reg_ack_late()));
           break;
         end
       end
@@ -1258,6 +1515,210 @@ module dfdiv_tb;
                      acks - acks_before, int'(move_on)));
   endtask
 
+  // rst_n falls while a read of ID is under way, lead_cycles reg_clk cycles
+  // after the request, and stays low for several cycles of both clocks. The
+  // held request must be acknowledged once, after rst_n rises.
+  task automatic core_reset_under_request(input int lead_cycles);
+    int          acks_before = acks;
+    logic [31:0] data;
+    fork
+      reg_access(1'b0, ID, 32'h0, data);
+      begin
+        repeat (lead_cycles + 1)
+          @(negedge reg_clk);
+        rst_n = 1'b0;
+        repeat (6)
+          @(negedge reg_clk);
+        release_core_reset();
+      end
+    join
+    if (acks != acks_before + 1)
+      fail($sformatf("%0d acknowledges for a read held through a test-mode core reset %0d cycles after the request, 1 expected",
+                     acks - acks_before, lead_cycles));
+    if (data !== ID_VALUE)
+      fail($sformatf("read of ID held through a test-mode core reset returned %h", data));
+    enable_unit();
+  endtask
+
+  localparam logic [13:0] PULSE_FIRST_WORD = RECIP_TABLE + 14'd5;
+  localparam logic [13:0] PULSE_LAST_WORD  = ROOT_TABLE + 14'd7;
+
+  // A bridge reads a table word, ID and a second table word back to back.
+  // rst_n pulses low in the clk cycle that starts after lead_edges reg_clk
+  // edges into the table read, from 0.05 or 0.25 of the cycle for the minimum
+  // width, so the pulse holds no clk edge. The core then keeps its state and may
+  // finish the table read, while the register domain sees a core reset. Each
+  // read must return its own word, once.
+  task automatic bridge_across_core_pulse(input int lead_edges, input real fall_fraction);
+    logic [13:0] addresses[3] = '{PULSE_FIRST_WORD, ID, PULSE_LAST_WORD};
+    logic [31:0] expected[3]  = '{{11'b0, table_image[5][20:0]}, ID_VALUE,
+                                  {11'b0, table_image[256 + 7][20:0]}};
+    logic [31:0] data;
+    int          acks_before = acks;
+    @(posedge reg_clk);
+    #0.020;
+    fork
+      begin
+        foreach (addresses[index]) begin
+          bridge_access(1'b0, addresses[index], 32'h0, data);
+          if (data !== expected[index])
+            fail($sformatf("bridge across a test-mode rst_n pulse %0d edges into the table read: read of %h returned %h, expected %h",
+                           lead_edges, addresses[index], data, expected[index]));
+        end
+        reg_req = 1'b0;
+      end
+      begin
+        repeat (lead_edges)
+          @(posedge reg_clk);
+        @(posedge clk);
+        #(offset_ns(fall_fraction, clk_period_ns));
+        rst_n = 1'b0;
+        #(PULSE_MIN_NS);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (20)
+      @(negedge reg_clk);
+    if (acks != acks_before + 3)
+      fail($sformatf("bridge across a test-mode rst_n pulse %0d edges into the table read: %0d acknowledges for 3 reads",
+                     lead_edges, acks - acks_before));
+  endtask
+
+  // An rst_n pulse of the minimum width that falls fall_fraction after a clk
+  // edge and holds no edge. It resets nothing, and issue_ready is low only
+  // while the pin is low, so it reads as before the fall once the pin rises.
+  task automatic test_mode_core_pulse(input real fall_fraction, input string trial);
+    logic    ready_before;
+    realtime fall_time;
+    longint  fall_edge;
+    @(posedge clk);
+    #(offset_ns(fall_fraction, clk_period_ns));
+    ready_before = issue_ready;
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    fall_edge = edge_number;
+    #(PULSE_MIN_NS);
+    rst_n = 1'b1;
+    count_pulse(0, fall_time, edge_number - fall_edge, core_strobe_time);
+    if (edge_number != fall_edge || $realtime - core_strobe_time > -0.003 && $realtime - core_strobe_time < 0.003)
+      fail($sformatf("test_mode short pulse, %s: the pulse meets a clk edge", trial));
+    #0.001;
+    if (issue_ready !== ready_before)
+      fail($sformatf("test_mode short pulse, %s: issue_ready %b after the pulse, %b before it",
+                     trial, issue_ready, ready_before));
+  endtask
+
+  // Operation in flight, falling in cycle r - before_result. The result is
+  // returned and ENABLE stays set.
+  task automatic test_mode_operation_trial(input real fall_fraction, input int before_result,
+                                           input int latency);
+    int     results_before;
+    int     drops_before;
+    int     failures_before = failures;
+    longint issue_edge;
+    string  trial = $sformatf("operation, rst_n low from edge 0 + %0.2f for %0.1f ns, falling in cycle r - %0d, reg_clk %0.3f ns",
+                              fall_fraction, PULSE_MIN_NS, before_result, reg_period_ns);
+    wait_idle();
+    results_before = results;
+    drops_before   = reset_drops;
+    issue_vector(SHORT_VECTOR);
+    issue_edge = last_transfer_edge;
+    while (edge_number < issue_edge + latency - before_result - 1)
+      @(negedge clk);
+    test_mode_core_pulse(fall_fraction, trial);
+    wait_idle();
+    if (results != results_before + 1 || reset_drops != drops_before)
+      fail($sformatf("test_mode short pulse, %s: %0d results and %0d drops, 1 and 0 expected",
+                     trial, results - results_before, reset_drops - drops_before));
+    short_trial_done(0, failures_before, trial);
+  endtask
+
+  // Issue with issue_valid raised a cycle before the fall (lead 1), in the
+  // cycle of the fall ahead of it (lead 0) or just after it (lead -1). The
+  // operation is transferred once, at the first edge that sees it, and
+  // returns its result.
+  task automatic test_mode_issue_trial(input real fall_fraction, input int lead);
+    int    transfers_before;
+    int    results_before;
+    int    wait_cycles     = 0;
+    int    failures_before = failures;
+    string trial = $sformatf("issue, rst_n low from edge 0 + %0.2f for %0.1f ns, issue_valid lead %0d, reg_clk %0.3f ns",
+                             fall_fraction, PULSE_MIN_NS, lead, reg_period_ns);
+    wait_idle();
+    while (issue_ready !== 1'b1)
+      @(negedge clk);
+    transfers_before = transfers;
+    results_before   = results;
+    fork
+      test_mode_core_pulse(fall_fraction, trial);
+      begin
+        if (lead > 0) begin
+          drive_operation(vectors[SHORT_VECTOR], "test_mode short pulse issue");
+        end else if (lead == 0) begin
+          @(posedge clk);
+          #0.001;
+          drive_operation(vectors[SHORT_VECTOR], "test_mode short pulse issue");
+        end else begin
+          @(negedge rst_n);
+          #0.001;
+          drive_operation(vectors[SHORT_VECTOR], "test_mode short pulse issue");
+        end
+      end
+    join
+    while (transfers == transfers_before && wait_cycles < SHORT_WAIT) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    park_issue_pins();
+    wait_idle();
+    if (transfers != transfers_before + 1 || results != results_before + 1)
+      fail($sformatf("test_mode short pulse, %s: %0d transfers and %0d results, 1 and 1 expected",
+                     trial, transfers - transfers_before, results - results_before));
+    short_trial_done(1, failures_before, trial);
+  endtask
+
+  // Pulses that no clock edge samples (Interface, section Resets). rst_n
+  // pulses meet running operations and issues, reg_rst_n pulses are swept
+  // over held register accesses. No register is reset.
+  task automatic test_mode_short_pulses();
+    real     fall_fractions[3] = '{0.05, 0.3, 0.4};
+    int      before_results[4] = '{1, 2, 3, 4};
+    int      leads[3]          = '{1, 0, -1};
+    int      latency;
+    realtime start_time        = $realtime;
+    short_trials       = 0;
+    short_failures     = 0;
+    short_class_trials = '{0, 0, 0, 0, 0};
+    short_edgeless     = '{0, 0};
+    short_edge_rises   = '{0, 0};
+    short_held_before_fall = 0;
+    reg_write_word(PARITY_ERRORS, 32'h0000_05A5);
+    wait_idle();
+    issue_vector(SHORT_VECTOR);
+    wait_idle();
+    latency = last_latency;
+
+    foreach (fall_fractions[pulse]) begin
+      foreach (before_results[phase])
+        test_mode_operation_trial(fall_fractions[pulse],
+                                  before_results[phase] < latency ? before_results[phase] : latency - 1, latency);
+      foreach (leads[lead])
+        test_mode_issue_trial(fall_fractions[pulse], leads[lead]);
+    end
+    reg_expect(CONTROL, 32'h1, "CONTROL after test_mode short pulses");
+    short_reg_sweep(1'b1);
+    reg_expect(PARITY_ERRORS, 32'h0000_05A5, "PARITY_ERRORS after test_mode short pulses");
+    reg_expect(CONTROL, 32'h1, "CONTROL after test_mode short register pulses");
+
+    $display("test_mode short pulses: %0d trials, %0d failed (operation %0d, issue %0d, held register %0d), latency %0d, reg_clk %0.3f ns, %0.1f ns",
+             short_trials, short_failures, short_class_trials[0], short_class_trials[1],
+             short_class_trials[4], latency, reg_period_ns, $realtime - start_time);
+    short_pulse_summary();
+    if (short_edgeless[0] != short_class_trials[0] + short_class_trials[1] ||
+        short_edgeless[1] != short_class_trials[4] || short_class_trials[4] == 0)
+      fail("test_mode short pulses: a pulse held a clock edge, or no register trial ran");
+  endtask
+
   // The resets bypass their synchronizers, so each domain is in reset
   // exactly while its pin is low.
   task automatic test_test_mode();
@@ -1269,6 +1730,19 @@ module dfdiv_tb;
     reset_under_request(1'b0, 32'h0000_0777);
     reset_under_request(1'b1, 32'h0000_0777);
     reg_expect(CONTROL, 32'h1, "CONTROL after test-mode register resets");
+
+    // core reset under a held request
+    for (int lead = 1; lead <= 6; lead++)
+      core_reset_under_request(lead);
+
+    // rst_n pulse without a clk edge under a bridge
+    reg_write_word(PULSE_FIRST_WORD, table_image[5]);
+    reg_write_word(PULSE_LAST_WORD, table_image[256 + 7]);
+    for (int lead = 0; lead < 4; lead++) begin
+      bridge_across_core_pulse(lead, 0.05);
+      bridge_across_core_pulse(lead, 0.25);
+    end
+    test_mode_short_pulses();
 
     issue_vector(24);
     rst_n = 1'b0;
@@ -1288,6 +1762,11 @@ module dfdiv_tb;
   localparam logic [13:0] OVERLAP_SECOND_WORD = ROOT_TABLE + 14'd7;
   localparam logic [13:0] OVERLAP_THIRD_WORD  = ROOT_TABLE + 14'd300;
 
+  // A long pulse spans this many edges of its own clock and 0.3 of a period
+  // more, a short one lasts the 0.3 of a period alone.
+  localparam int OVERLAP_CORE_LONG = CLEAR_EDGES + 2;
+  localparam int OVERLAP_REG_LONG  = 3;
+
   // PARITY_ERRORS stays zero in this run, because no operation meets a bad
   // table word.
   function automatic logic [31:0] overlap_value(input logic [13:0] address);
@@ -1301,61 +1780,137 @@ module dfdiv_tb;
     endcase
   endfunction
 
-  int overlap_trials;
-  int overlap_failures;
+  function automatic int overlap_width_ps(input bit long_pulse, input int long_edges,
+                                          input int period_ps);
+    return (long_pulse ? long_edges * period_ps : 0) + 3 * period_ps / 10;
+  endfunction
 
-  task automatic overlap_wait_ack(input string trial, input string what);
-    int waited = 0;
-    do begin
-      @(reg_sample);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
-    if (reg_ack !== 1'b1)
-      fail($sformatf("reset_overlap, %s: no reg_ack within %0d cycles for %s", trial, REG_TIMEOUT, what));
+  // Offsets of the rst_n fall from the reg_rst_n fall. They run from rst_n
+  // rising a period plus 2 ns before reg_rst_n falls to rst_n falling a period
+  // plus eight clk cycles after the last edge of the register-domain reset.
+  task automatic overlap_offsets(input int lead_edges, input bit core_long, input bit reg_long,
+                                 output int first_ps, output int last_ps);
+    int period_ps     = int'(reg_period_ns * 1000.0);
+    int clk_ps        = int'(clk_period_ns * 1000.0);
+    int reg_fall_ps   = lead_edges * period_ps + period_ps / 10;
+    int reg_width_ps  = overlap_width_ps(reg_long, OVERLAP_REG_LONG, period_ps);
+    int core_width_ps = overlap_width_ps(core_long, OVERLAP_CORE_LONG, clk_ps);
+    int reset_end_ps  = ((reg_fall_ps + reg_width_ps) / period_ps + 4) * period_ps - reg_fall_ps;
+    first_ps = -core_width_ps - period_ps - 2000;
+    last_ps  = reset_end_ps + period_ps + 8 * clk_ps;
   endtask
 
-  // A first read is raised, and a reg_rst_n pulse puts the register-domain
-  // reset on the edge lead_edges cycles after the read starts. A rst_n pulse
-  // comes skew_ps from that edge. The requester keeps reg_req high, moves to
-  // the second address in the first cycle after the reset and, after its
-  // reg_ack, to a third one. Each reg_ack must carry the data of the address
-  // then on the pins, and each of the last two requests gets exactly one.
-  task automatic overlap_trial(input int lead_edges, input int skew_ps, input logic [13:0] first,
+  int overlap_trials;
+  int overlap_failures;
+  int overlap_core_first;
+  int overlap_reg_first;
+  int overlap_together;
+  int overlap_core_short;
+  int overlap_core_edgeless;
+  int overlap_core_long;
+  int overlap_reg_short;
+  int overlap_reg_edgeless;
+  int overlap_reg_long;
+  int overlap_phase [4];
+
+  // edges of each clock while its own reset pin is low
+  int clk_edges_in_reset;
+  int clk_rises_in_reset;
+  int reg_clk_edges_in_reset;
+  int reg_clk_rises_in_reset;
+
+  always @(clk)
+    if (rst_n === 1'b0) begin
+      clk_edges_in_reset++;
+      clk_rises_in_reset += int'(clk === 1'b1);
+    end
+
+  always @(reg_clk)
+    if (reg_rst_n === 1'b0) begin
+      reg_clk_edges_in_reset++;
+      reg_clk_rises_in_reset += int'(reg_clk === 1'b1);
+    end
+
+  // phase of clk at each reg_rst_n fall, in quarters of its period
+  realtime clk_rise_time;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  task automatic count_overlap_phase();
+    int quarter = int'($floor(($realtime - clk_rise_time) * 4.0 / clk_period_ns));
+    overlap_phase[quarter < 0 ? 0 : quarter > 3 ? 3 : quarter]++;
+  endtask
+
+  task automatic overlap_wait_ack(input string trial, input string what);
+    realtime request_time = $realtime;
+    do
+      @(reg_sample);
+    while (reg_ack !== 1'b1 && !reg_ack_overdue(request_time));
+    if (reg_ack !== 1'b1)
+      fail($sformatf("reset_overlap, %s: %s for %s", trial, reg_ack_late(), what));
+  endtask
+
+  // A first read is raised 2.5 cycles after the trial starts. reg_rst_n falls
+  // 0.1 of a period after an edge, so that the register-domain reset begins
+  // lead_edges cycles after the read starts, and rst_n falls delta_ps after
+  // reg_rst_n (before it when negative). Either pulse is short or long. The
+  // requester keeps reg_req high, moves to the second address in the first
+  // cycle after the register-domain reset and, after its reg_ack, to a third
+  // one. Each reg_ack must carry the data of the address then on the pins,
+  // and each of the last two requests gets exactly one.
+  task automatic overlap_trial(input int lead_edges, input bit core_long, input bit reg_long,
+                               input int delta_ps, input logic [13:0] first,
                                input logic [13:0] second);
     int    period_ps       = int'(reg_period_ns * 1000.0);
-    int    core_at_ps      = (lead_edges + 3) * period_ps + skew_ps;
+    int    clk_ps          = int'(clk_period_ns * 1000.0);
+    int    reg_fall_ps     = lead_edges * period_ps + period_ps / 10;
+    int    reg_width_ps    = overlap_width_ps(reg_long, OVERLAP_REG_LONG, period_ps);
+    int    core_width_ps   = overlap_width_ps(core_long, OVERLAP_CORE_LONG, clk_ps);
+    int    core_fall_ps    = reg_fall_ps + delta_ps;
+    int    early_edges     = core_fall_ps < 0 ? (period_ps - 1 - core_fall_ps) / period_ps : 0;
+    int    base_ps         = early_edges * period_ps;
+    int    move_edges      = (reg_fall_ps + reg_width_ps) / period_ps + 4;
+    int    core_edges      = clk_edges_in_reset;
+    int    core_rises      = clk_rises_in_reset;
+    int    reg_edges       = reg_clk_edges_in_reset;
+    int    reg_rises       = reg_clk_rises_in_reset;
     int    second_acks     = 0;
     int    third_acks      = 0;
     int    failures_before = failures;
     bit    done            = 1'b0;
-    string trial = $sformatf("read of %h, reset edge %0d cycles after it starts, rst_n %0d ps from that edge, then %h",
-                             first, lead_edges, skew_ps, second);
+    string trial           = $sformatf("read of %h then %h, reset edge %0d cycles after the read starts, reg_rst_n low %0d ps, rst_n low %0d ps falling %0d ps from reg_rst_n",
+                                       first, second, lead_edges, reg_width_ps, core_width_ps, delta_ps);
     overlap_trials++;
-    @(posedge reg_clk);
+
+    // Each trial moves reg_clk by 0.382 of a clk period, so that the grid
+    // meets the clocks at phases spread over the clk cycle, also when the
+    // two periods are equal.
+    shift_reg_phase(int'(clk_period_ns * 382.0));
     fork
       begin
-        #(core_at_ps / 1000.0);
+        #((base_ps + core_fall_ps) / 1000.0);
         rst_n = 1'b0;
-        #0.3;
+        #(core_width_ps / 1000.0);
         rst_n = 1'b1;
       end
 
-      // Fall and rise both lie inside one reg_clk period, which gives the
-      // shortest synchronous reset, two edges long.
       begin
-        #(lead_edges * period_ps / 1000.0 + offset_ns(0.1, reg_period_ns));
+        #((base_ps + reg_fall_ps) / 1000.0);
         reg_rst_n = 1'b0;
-        #(offset_ns(0.3, reg_period_ns));
+        count_overlap_phase();
+        #(reg_width_ps / 1000.0);
         reg_rst_n = 1'b1;
       end
 
+      // The register-domain reset ends at the fourth edge after the release,
+      // and the second address comes at the falling edge after it.
       begin
-        repeat (3)
+        repeat (early_edges + 3)
           @(negedge reg_clk);
         reg_req   = 1'b1;
         reg_write = 1'b0;
         reg_addr  = first;
-        repeat (lead_edges + 2)
+        repeat (move_edges - 2)
           @(negedge reg_clk);
         reg_addr = second;
         overlap_wait_ack(trial, "the request in the first cycle after the reset");
@@ -1390,36 +1945,569 @@ module dfdiv_tb;
                      trial, second_acks, third_acks));
     if (failures != failures_before)
       overlap_failures++;
+
+    // grid tally
+    if (core_fall_ps < reg_fall_ps)
+      overlap_core_first++;
+    if (core_fall_ps > reg_fall_ps)
+      overlap_reg_first++;
+    if (core_fall_ps < reg_fall_ps + reg_width_ps && reg_fall_ps < core_fall_ps + core_width_ps)
+      overlap_together++;
+    core_edges = clk_edges_in_reset - core_edges;
+    core_rises = clk_rises_in_reset - core_rises;
+    reg_edges  = reg_clk_edges_in_reset - reg_edges;
+    reg_rises  = reg_clk_rises_in_reset - reg_rises;
+    if (core_width_ps < clk_ps) begin
+      overlap_core_short++;
+      overlap_core_edgeless += int'(core_edges == 0);
+    end
+    if (reg_width_ps < period_ps) begin
+      overlap_reg_short++;
+      overlap_reg_edgeless += int'(reg_edges == 0);
+    end
+    overlap_core_long += int'(core_rises > 1);
+    overlap_reg_long  += int'(reg_rises > 1);
+
+    // a late rst_n must run out before the next trial
+    while ($realtime - core_rise_time < (LEAVE_EDGES + 2) * clk_period_ns)
+      @(negedge clk);
   endtask
 
-  // The reset edge falls 1 to 4 cycles after the read starts, and rst_n is
-  // swept from a period plus 8 ns before that edge to a period plus 1 ns
-  // after it. That takes the re-run read and its acknowledge across both
-  // edges of the synchronous reset. The step and the first point of the
-  // grid can be set with +overlap_step_ps and +overlap_first_ps.
+  // Each trial places reg_rst_n at one of the leads and rst_n at one offset
+  // from it, with a short or a long pulse on each pin. The leads run from 1
+  // to 3 plus six clk cycles in reg_clk cycles, which takes the reset from
+  // the start of the first read to its acknowledge. A trial lasts about 34
+  // reg_clk and 20 clk cycles, and the run time follows the edges of both
+  // clocks, so the default step is set for OVERLAP_BUDGET_EDGES in all. That
+  // is 30 to 45 s at the RTL whatever the clocks. +overlap_step_ps and
+  // +overlap_leads set the step and the last lead, and +overlap_first_ps
+  // shifts every offset.
+  localparam real OVERLAP_BUDGET_EDGES = 850_000.0;
+
   task automatic test_reset_overlap();
     int period_ps = int'(reg_period_ns * 1000.0);
+    int clk_ps    = int'(clk_period_ns * 1000.0);
     int step_ps;
-    int first_ps;
+    int shift_ps;
+    int last_lead;
+    longint span_ps = 0;
     logic [13:0] firsts[2]  = '{ID, OVERLAP_FIRST_WORD};
     logic [13:0] seconds[2] = '{PARITY_ERRORS, OVERLAP_SECOND_WORD};
-    if (!$value$plusargs("overlap_step_ps=%d", step_ps))
-      step_ps = 100;
-    if (!$value$plusargs("overlap_first_ps=%d", first_ps))
-      first_ps = 0;
-    overlap_trials   = 0;
-    overlap_failures = 0;
+    if (!$value$plusargs("overlap_leads=%d", last_lead))
+      last_lead = 3 + (6 * clk_ps + period_ps - 1) / period_ps;
+    if (!$value$plusargs("overlap_first_ps=%d", shift_ps))
+      shift_ps = 0;
+    if (!$value$plusargs("overlap_step_ps=%d", step_ps)) begin
+      real trial_edges = 34.0 * period_ps / clk_ps + 54.0 + 20.0 * clk_ps / period_ps;
+      for (int lead_edges = 1; lead_edges <= last_lead; lead_edges++)
+        for (int kinds = 0; kinds < 4; kinds++) begin
+          int first_ps;
+          int last_ps;
+          overlap_offsets(lead_edges, kinds[1], kinds[0], first_ps, last_ps);
+          span_ps += $size(firsts) * (last_ps - first_ps);
+        end
+      step_ps = 10 * int'($ceil(span_ps * trial_edges / OVERLAP_BUDGET_EDGES / 10.0));
+      if (step_ps < 10)
+        step_ps = 10;
+    end
+    $display("reset_overlap: leads 1 to %0d reg_clk cycles, rst_n offsets every %0d ps shifted by %0d ps",
+             last_lead, step_ps, shift_ps);
+    overlap_trials        = 0;
+    overlap_failures      = 0;
+    overlap_core_first    = 0;
+    overlap_reg_first     = 0;
+    overlap_together      = 0;
+    overlap_core_short    = 0;
+    overlap_core_edgeless = 0;
+    overlap_core_long     = 0;
+    overlap_reg_short     = 0;
+    overlap_reg_edgeless  = 0;
+    overlap_reg_long      = 0;
+    overlap_phase         = '{0, 0, 0, 0};
 
-    for (int lead_edges = 1; lead_edges <= 4; lead_edges++)
-      for (int skew_ps = first_ps - period_ps - 8000; skew_ps <= period_ps + 1000; skew_ps += step_ps)
-        foreach (firsts[pair])
-          if ((lead_edges + 3) * period_ps + skew_ps >= 0)
-            overlap_trial(lead_edges, skew_ps, firsts[pair], seconds[pair]);
+    for (int lead_edges = 1; lead_edges <= last_lead; lead_edges++)
+      for (int kinds = 0; kinds < 4; kinds++) begin
+        int first_ps;
+        int last_ps;
+        overlap_offsets(lead_edges, kinds[1], kinds[0], first_ps, last_ps);
+        for (int delta_ps = first_ps + shift_ps; delta_ps <= last_ps; delta_ps += step_ps)
+          foreach (firsts[pair])
+            overlap_trial(lead_edges, kinds[1], kinds[0], delta_ps, firsts[pair], seconds[pair]);
+      end
     $display("reset_overlap: %0d trials, %0d failed", overlap_trials, overlap_failures);
+    $display("reset_overlap: rst_n first in %0d, reg_rst_n first in %0d, both low together in %0d",
+             overlap_core_first, overlap_reg_first, overlap_together);
+    $display("reset_overlap: rst_n short in %0d (no clk edge in %0d), over two rising clk edges or more in %0d",
+             overlap_core_short, overlap_core_edgeless, overlap_core_long);
+    $display("reset_overlap: reg_rst_n short in %0d (no reg_clk edge in %0d), over two rising reg_clk edges or more in %0d",
+             overlap_reg_short, overlap_reg_edgeless, overlap_reg_long);
+    $display("reset_overlap: reg_rst_n falls in quarters 1 to 4 of the clk cycle in %0d, %0d, %0d and %0d",
+             overlap_phase[0], overlap_phase[1], overlap_phase[2], overlap_phase[3]);
+    if (overlap_core_first == 0 || overlap_reg_first == 0 || overlap_together == 0 ||
+        overlap_core_edgeless == 0 || overlap_core_long == 0 ||
+        overlap_reg_edgeless == 0 || overlap_reg_long == 0)
+      fail("reset_overlap: the grid misses an order or a pulse length");
 
     enable_unit();
     load_vectors("random.vec");
     run_vectors(0, 8, 1);
+    test_short_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short resets
+  // --------------------------------------------------------------------------
+
+  localparam logic [13:0] SHORT_WORD = RECIP_TABLE + 14'd250;
+  localparam int SHORT_VECTOR = 0;
+  localparam int SHORT_WAIT   = 300;
+
+  // Interface minimum of every reset pulse
+  localparam real PULSE_MIN_NS = 0.5;
+
+  int short_trials;
+  int short_failures;
+  int short_class_trials [5];
+
+  // pulses per pin (rst_n, reg_rst_n) that hold no edge of their clock, and
+  // those of them that rise together with an edge
+  int short_edgeless [2];
+  int short_edge_rises [2];
+  int short_held_before_fall;
+
+  // rst_n falls fall_fraction of a period after a clk edge and rises
+  // rise_fraction after the edges-th edge that follows, or in the same cycle
+  // when edges is 0. A rise_fraction of 0 rises with that edge.
+  function automatic string pulse_text(input string pin, input real fall_fraction, input int edges,
+                                        input real rise_fraction, input real period_ns);
+    return $sformatf("%s low from edge 0 + %0.2f to edge %0d + %0.2f of %0.3f ns", pin,
+                     fall_fraction, edges, rise_fraction, period_ns);
+  endfunction
+
+  // Checks the width of a pulse that has just risen and tallies it. A pulse
+  // that rises in the time step of an edge counts as rising with that edge,
+  // which samples the new value in both simulators.
+  task automatic count_pulse(input int pin, input realtime fall_time, input longint strobes,
+                             input realtime strobe_time);
+    bit     with_edge = $realtime - strobe_time < 0.0015;
+    longint held      = strobes - longint'(with_edge);
+    string  name      = "rst_n";
+    if (pin == 1)
+      name = "reg_rst_n";
+    if ($realtime - fall_time < PULSE_MIN_NS - 0.0005)
+      fail($sformatf("%s pulse of %0.3f ns, below the minimum of %0.1f ns",
+                     name, $realtime - fall_time, PULSE_MIN_NS));
+    if (held == 0) begin
+      short_edgeless[pin]++;
+      short_edge_rises[pin] += int'(with_edge);
+    end
+  endtask
+
+  task automatic core_pulse(input real fall_fraction, input int edges, input real rise_fraction);
+    realtime fall_time;
+    longint  fall_edge;
+    @(posedge clk);
+    #(offset_ns(fall_fraction, clk_period_ns));
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    fall_edge = edge_number;
+    if (edges == 0) begin
+      #(offset_ns(rise_fraction, clk_period_ns) - offset_ns(fall_fraction, clk_period_ns));
+    end else begin
+      repeat (edges)
+        @(posedge clk);
+      if (rise_fraction > 0.0)
+        #(offset_ns(rise_fraction, clk_period_ns));
+    end
+    rst_n = 1'b1;
+    count_pulse(0, fall_time, edge_number - fall_edge, core_strobe_time);
+  endtask
+
+  // A reg_rst_n pulse falls fall_fraction of a period after an edge and
+  // rises rise_fraction after a later edge, or with the edge for 0, at the
+  // first such point that gives the minimum width.
+  function automatic real reg_pulse_width_ns(input real fall_fraction, input real rise_fraction);
+    real fall = offset_ns(fall_fraction, reg_period_ns);
+    real rise = offset_ns(rise_fraction, reg_period_ns);
+    real period = offset_ns(1.0, reg_period_ns);
+    while (rise - fall < PULSE_MIN_NS - 0.0005)
+      rise += period;
+    return rise - fall;
+  endfunction
+
+  // Raises reg_rst_n for a pulse that fell fall_fraction after an edge. A
+  // rise with an edge waits for that edge, as core_pulse does.
+  task automatic reg_pulse_rise(input real fall_fraction, input real rise_fraction);
+    real     width     = reg_pulse_width_ns(fall_fraction, rise_fraction);
+    realtime fall_time = $realtime;
+    longint  fall_edge = reg_edge_number;
+    if (rise_fraction == 0.0)
+      repeat (int'((offset_ns(fall_fraction, reg_period_ns) + width) / offset_ns(1.0, reg_period_ns) + 0.5))
+        @(posedge reg_clk);
+    else
+      #(width);
+    reg_rst_n = 1'b1;
+    count_pulse(1, fall_time, reg_edge_number - fall_edge, reg_strobe_time);
+  endtask
+
+  task automatic wait_core_leave();
+    while (core_reset_pending)
+      @(negedge clk);
+  endtask
+
+  task automatic short_trial_done(input int class_index, input int failures_before, input string trial);
+    short_trials++;
+    short_class_trials[class_index]++;
+    if (failures != failures_before) begin
+      short_failures++;
+      $display("short_reset: failed trial at %0t: %s", $realtime, trial);
+    end
+  endtask
+
+  task automatic short_enable();
+    if (enable_state != ENABLED)
+      enable_unit();
+  endtask
+
+  // Operation in flight. rst_n falls in cycle r - before_result, with r the
+  // edge at which result_valid would rise. The result is returned complete
+  // or the operation is dropped, and CONTROL reads zero after the reset.
+  task automatic short_operation_trial(input real fall_fraction, input int edges, input real rise_fraction,
+                                       input int before_result, input int latency);
+    int     outcomes_before;
+    int     failures_before = failures;
+    longint issue_edge;
+    string  trial = $sformatf("operation, %s, falling in cycle r - %0d, reg_clk %0.3f ns",
+                              pulse_text("rst_n", fall_fraction, edges, rise_fraction, clk_period_ns),
+                              before_result, reg_period_ns);
+    short_enable();
+    wait_idle();
+    outcomes_before = results + reset_drops;
+    issue_vector(SHORT_VECTOR);
+    issue_edge = last_transfer_edge;
+    while (edge_number < issue_edge + latency - before_result - 1)
+      @(negedge clk);
+    core_pulse(fall_fraction, edges, rise_fraction);
+    wait_core_leave();
+    wait_idle();
+    if (results + reset_drops != outcomes_before + 1)
+      fail($sformatf("short_reset, %s: %0d results and drops, 1 expected",
+                     trial, results + reset_drops - outcomes_before));
+    reg_expect(CONTROL, 32'h0, "CONTROL after a short core reset");
+    short_trial_done(0, failures_before, trial);
+  endtask
+
+  // Issue transfer. issue_valid rises a cycle before the fall (lead 1), in
+  // the cycle of the fall ahead of it (lead 0) or just after it (lead -1),
+  // and stays high until a transfer after ENABLE is set again. Only a
+  // transfer ahead of the fall is dropped, and the held operation returns
+  // exactly one result.
+  task automatic short_issue_trial(input real fall_fraction, input int edges, input real rise_fraction,
+                                   input int lead, input int index);
+    int     transfers_before;
+    int     results_before;
+    int     drops_before;
+    int     transfers_at_leave;
+    int     wait_cycles = 0;
+    int     failures_before = failures;
+    string  trial = $sformatf("issue, %s, issue_valid lead %0d, reg_clk %0.3f ns",
+                              pulse_text("rst_n", fall_fraction, edges, rise_fraction, clk_period_ns),
+                              lead, reg_period_ns);
+    short_enable();
+    wait_idle();
+    while (issue_ready !== 1'b1)
+      @(negedge clk);
+    transfers_before = transfers;
+    results_before   = results;
+    drops_before     = reset_drops;
+    fork
+      core_pulse(fall_fraction, edges, rise_fraction);
+      begin
+        if (lead > 0) begin
+          drive_operation(vectors[index], $sformatf("random.vec vector %0d", index + 1));
+        end else if (lead == 0) begin
+          @(posedge clk);
+          #0.001;
+          drive_operation(vectors[index], $sformatf("random.vec vector %0d", index + 1));
+        end else begin
+          @(negedge rst_n);
+          #0.001;
+          drive_operation(vectors[index], $sformatf("random.vec vector %0d", index + 1));
+        end
+      end
+    join
+    wait_core_leave();
+    transfers_at_leave = transfers;
+    enable_unit();
+    while (transfers == transfers_at_leave && wait_cycles < SHORT_WAIT) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (transfers == transfers_at_leave)
+      fail($sformatf("short_reset, %s: issue_valid held, no transfer within %0d cycles of setting ENABLE",
+                     trial, SHORT_WAIT));
+    park_issue_pins();
+    wait_idle();
+    if (results != results_before + 1 || transfers != transfers_before + 1 + int'(lead > 0) ||
+        reset_drops != drops_before + int'(lead > 0))
+      fail($sformatf("short_reset, %s: %0d transfers, %0d results and %0d drops, expected %0d, 1 and %0d",
+                     trial, transfers - transfers_before, results - results_before,
+                     reset_drops - drops_before, 1 + int'(lead > 0), int'(lead > 0)));
+    short_trial_done(1, failures_before, trial);
+  endtask
+
+  // CONTROL write held through the reset. rst_n falls lead_cycles reg_clk
+  // cycles after the request rises. The write is acknowledged once, and it
+  // is performed unless the acknowledge came before the core saw the reset.
+  task automatic short_control_trial(input real fall_fraction, input int edges, input real rise_fraction,
+                                     input bit value, input int lead_cycles);
+    int          acks_before;
+    int          failures_before = failures;
+    realtime     fall_time;
+    realtime     ack_time;
+    logic [31:0] data;
+    string       trial = $sformatf("CONTROL write of %0d, %s, %0d reg_clk cycles after the request, reg_clk %0.3f ns",
+                                   value, pulse_text("rst_n", fall_fraction, edges, rise_fraction, clk_period_ns),
+                                   lead_cycles, reg_period_ns);
+    if (value == 1'b0)
+      short_enable();
+    acks_before = acks;
+    fork
+      begin
+        reg_access(1'b1, CONTROL, 32'(value), data);
+        ack_time = $realtime;
+      end
+      begin
+        repeat (lead_cycles + 1)
+          @(negedge reg_clk);
+        core_pulse(fall_fraction, edges, rise_fraction);
+      end
+    join
+    fall_time = core_fall_time;
+    wait_core_leave();
+    repeat (4)
+      @(negedge reg_clk);
+    if (acks != acks_before + 1)
+      fail($sformatf("short_reset, %s: %0d acknowledges, 1 expected", trial, acks - acks_before));
+    if (ack_time < fall_time)
+      $display("short_reset: note, %s: acknowledged before the fall", trial);
+    reg_expect(CONTROL, enable_state == ENABLED ? 32'h1 : 32'h0, "CONTROL after a write held through a short core reset");
+    short_trial_done(2, failures_before, trial);
+  endtask
+
+  // Register access whose reg_ack would come before_ack reg_clk cycles after
+  // the cycle of a reg_rst_n pulse that no reg_clk edge samples low. The
+  // requester withdraws with the fall, and reg_ack must not rise for the old
+  // access. A write in the first cycle after the reset is acknowledged once
+  // and reads back.
+  task automatic short_reg_trial(input real fall_fraction, input real rise_fraction, input int before_ack,
+                                 input bit write, input logic [31:0] value);
+    int          latency = 0;
+    int          acks_at_fall;
+    int          acks_before;
+    bit          acked_before_fall;
+    int          failures_before = failures;
+    logic [31:0] data;
+    string       access = "read";
+    string       trial;
+    if (write)
+      access = "write";
+    trial = $sformatf("register %s, reg_rst_n low from edge 0 + %0.4f for %0.3f ns of %0.3f ns, %0d cycles before reg_ack",
+                      access, fall_fraction, reg_pulse_width_ns(fall_fraction, rise_fraction),
+                      reg_period_ns, before_ack);
+
+    // reference access for the acknowledge cycle
+    repeat (6)
+      @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = write ? SHORT_WORD : ID;
+    reg_wdata = value;
+    do begin
+      @(reg_sample);
+      latency++;
+    end while (reg_ack !== 1'b1 && latency < REG_TIMEOUT);
+    latency--;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (6)
+      @(negedge reg_clk);
+
+    // the same access again, with the pulse ahead of its reg_ack
+    acks_before = acks;
+    reg_req   = 1'b1;
+    reg_wdata = ~value;
+    repeat (latency - before_ack)
+      @(posedge reg_clk);
+    #(offset_ns(fall_fraction, reg_period_ns));
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    acks_at_fall = acks;
+    acked_before_fall = acks != acks_before;
+    reg_pulse_rise(fall_fraction, rise_fraction);
+    repeat (LEAVE_EDGES - 1)
+      @(posedge reg_clk);
+    if (acks != acks_at_fall)
+      fail($sformatf("short_reset, %s: reg_ack rose for the access in progress after the pulse", trial));
+    if (acked_before_fall)
+      $display("short_reset: note, %s: acknowledged before the fall", trial);
+
+    // request in the first cycle after the reset
+    acks_before = acks;
+    reg_write_word(SHORT_WORD, value ^ 32'h0015_5555);
+    repeat (4)
+      @(negedge reg_clk);
+    if (acks != acks_before + 1)
+      fail($sformatf("short_reset, %s: %0d acknowledges for the write after the reset, 1 expected",
+                     trial, acks - acks_before));
+    reg_expect(SHORT_WORD, (value ^ 32'h0015_5555) & 32'h001F_FFFF, "table word written after a short register reset");
+    short_trial_done(3, failures_before, trial);
+  endtask
+
+  // Register access held through a reg_rst_n pulse of the minimum width that
+  // falls offset_ps after the request rises. Outside test_mode the access in
+  // progress is not acknowledged, and the held request is performed and
+  // acknowledged once after the reset. In test_mode the pulse holds no edge
+  // and the access is acknowledged once. Either way a write reads back.
+  task automatic short_reg_held_trial(input int offset_ps, input bit write, input logic [31:0] value);
+    int          acks_before     = acks;
+    int          acks_at_fall;
+    int          failures_before = failures;
+    logic [31:0] data;
+    string       trial = $sformatf("register %s held, reg_rst_n low from the request + %0d ps for %0.3f ns, reg_clk %0.3f ns",
+                                   write ? "write" : "read", offset_ps, PULSE_MIN_NS, reg_period_ns);
+    fork
+      reg_access(write, write ? SHORT_WORD : ID, value, data);
+      begin
+        realtime fall_time;
+        longint  fall_edge;
+        @(negedge reg_clk);
+        #(offset_ps / 1000.0);
+        reg_rst_n = 1'b0;
+        acks_at_fall = acks;
+        fall_time = $realtime;
+        fall_edge = reg_edge_number;
+        #(PULSE_MIN_NS);
+        reg_rst_n = 1'b1;
+        count_pulse(1, fall_time, reg_edge_number - fall_edge, reg_strobe_time);
+      end
+    join
+    while (reg_reset_pending)
+      @(negedge reg_clk);
+    repeat (4)
+      @(negedge reg_clk);
+    if (acks != acks_before + 1)
+      fail($sformatf("short_reset, %s: %0d acknowledges, 1 expected", trial, acks - acks_before));
+    if (acks_at_fall != acks_before)
+      short_held_before_fall++;
+    if (!write && data !== ID_VALUE)
+      fail($sformatf("short_reset, %s: read of ID returned %h", trial, data));
+    if (write)
+      reg_expect(SHORT_WORD, value & 32'h001F_FFFF, "table word written through a short register reset");
+    short_trial_done(4, failures_before, trial);
+  endtask
+
+  // The pulse is swept over the whole access of a reference read, from the
+  // request to just past its reg_ack, in steps below 1/8 of a reg_clk period.
+  // Falls within 2 ps of a strobe move on by 4 ps, since the strobe would race
+  // with them. With edgeless set, only pulses that stay 3 ps clear of every
+  // edge and strobe are run, as test_mode asks.
+  task automatic short_reg_sweep(input bit edgeless);
+    int      period_ps = int'(reg_period_ns * 1000.0);
+    int      low_ps    = period_ps - period_ps / 2;
+    int      step_ps   = period_ps / 8 - 4;
+    int      width_ps  = int'(PULSE_MIN_NS * 1000.0);
+    int      span_ps;
+    realtime request_time;
+    @(negedge reg_clk);
+    request_time = $realtime;
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = ID;
+    do
+      @(reg_sample);
+    while (reg_ack !== 1'b1 && !reg_ack_overdue(request_time));
+    span_ps = int'(($realtime - request_time) * 1000.0);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+
+    for (int offset_ps = 3; offset_ps <= span_ps + 2 * step_ps; offset_ps += step_ps) begin
+      int fall_ps = offset_ps;
+      int phase_ps;
+      if ((fall_ps + 2) % period_ps >= low_ps - 1 && (fall_ps + 2) % period_ps <= low_ps + 2)
+        fall_ps += 4;
+      phase_ps = fall_ps % period_ps;
+      if (edgeless && !(phase_ps >= low_ps + 3 && phase_ps + width_ps <= period_ps + low_ps - 4))
+        continue;
+      for (int write = 0; write < 2; write++)
+        short_reg_held_trial(fall_ps, write[0], 32'h0003_0000 + 32'(fall_ps));
+    end
+  endtask
+
+  // Pulses of one to five clk cycles that hold clk edges, and pulses that
+  // hold none, some rising together with an edge. Each pulse meets each
+  // class at two phases, rotated over the pulses.
+  task automatic test_short_reset();
+    real fall_fractions[$] = '{0.05, 0.4125, 0.4,   0.3, 0.7, 0.5, 0.1, 0.4, 0.8, 0.25};
+    int  pulse_edges[$]    = '{0,    1,      0,     1,   2,   2,   3,   3,   5,   5};
+    real rise_fractions[$] = '{0.65, 0.0,    0.995, 0.3, 0.0, 0.5, 0.0, 0.4, 0.0, 0.25};
+    int  before_results[$] = '{1, 2, 3, 4, 0};
+    int  leads[$]          = '{1, 0, -1};
+    int  control_leads[$]  = '{0, 1, 2};
+    real reg_falls[$]      = '{0.05, 0.4125, 0.4};
+    real reg_rises[$]      = '{0.65, 0.0,    0.995};
+    int  latency;
+    realtime start_time    = $realtime;
+    short_trials   = 0;
+    short_failures = 0;
+    short_class_trials = '{0, 0, 0, 0, 0};
+    short_edgeless     = '{0, 0};
+    short_edge_rises   = '{0, 0};
+    short_held_before_fall = 0;
+    load_vectors("random.vec");
+    short_enable();
+    wait_idle();
+    issue_vector(SHORT_VECTOR);
+    wait_idle();
+    latency = last_latency;
+    reg_write_word(PARITY_ERRORS, 32'h0000_05A5);
+
+    foreach (fall_fractions[pulse]) begin
+      real fall = fall_fractions[pulse];
+      int  held = pulse_edges[pulse];
+      real rise = rise_fractions[pulse];
+      for (int phase = 0; phase < 2; phase++) begin
+        int before_result = before_results[(pulse + 2 * phase) % 5];
+        short_operation_trial(fall, held, rise, before_result > 0 ? before_result : latency / 2, latency);
+        short_control_trial(fall, held, rise, 1'b1, control_leads[(pulse + phase) % 3]);
+        short_issue_trial(fall, held, rise, leads[(pulse + phase) % 3], 1 + pulse % 7);
+        short_control_trial(fall, held, rise, 1'b0, control_leads[(pulse + phase + 1) % 3]);
+      end
+    end
+    reg_expect(PARITY_ERRORS, 32'h0, "PARITY_ERRORS after short core resets");
+
+    foreach (reg_falls[pulse])
+      for (int before_ack = 1; before_ack <= 4; before_ack++)
+        for (int write = 0; write < 2; write++)
+          short_reg_trial(reg_falls[pulse], reg_rises[pulse], before_ack, write[0],
+                          32'h000A_5A5A + 32'(before_ack));
+    short_reg_sweep(1'b0);
+    reg_write_word(SHORT_WORD, 32'h0);
+    short_enable();
+
+    $display("short_reset: %0d trials, %0d failed (operation %0d, issue %0d, CONTROL write %0d, register %0d, held register %0d), reg_clk %0.3f ns, %0.1f ns",
+             short_trials, short_failures, short_class_trials[0], short_class_trials[1],
+             short_class_trials[2], short_class_trials[3], short_class_trials[4],
+             reg_period_ns, $realtime - start_time);
+    short_pulse_summary();
+    if (short_edgeless[0] == 0 || short_edge_rises[0] == 0)
+      fail("short_reset: no rst_n pulse that holds no clk edge, or none that rises with one");
+  endtask
+
+  task automatic short_pulse_summary();
+    $display("short_reset: pulses holding no edge, rst_n %0d (%0d rising with an edge), reg_rst_n %0d (%0d rising with an edge), held accesses acknowledged before the fall %0d",
+             short_edgeless[0], short_edge_rises[0], short_edgeless[1], short_edge_rises[1],
+             short_held_before_fall);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1454,10 +2542,24 @@ module dfdiv_tb;
   // Run
   // --------------------------------------------------------------------------
 
+  // Several tests can share one run and its table load, as in
+  // +test=registers,reg_reset. They run in the order given.
+  function automatic void split_tests(input string text, output string tests[$]);
+    int start = 0;
+    tests.delete();
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        tests.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
   initial begin : main
     string test;
+    string tests[$];
     if (!$value$plusargs("test=%s", test))
       test = "random";
+    split_tests(test, tests);
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 0.851;
     if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
@@ -1479,6 +2581,11 @@ module dfdiv_tb;
     edge_number        = 0;
     core_checking      = 1'b0;
     core_low_edges     = 0;
+    core_strobe_time   = 0;
+    core_reset_pending = 1'b0;
+    core_fall_edge     = -1;
+    core_leave_first   = NEVER;
+    core_leave_last    = NEVER;
     outputs_cleared    = 1'b0;
     enable_state       = DISABLED;
     last_progress_edge = 0;
@@ -1500,11 +2607,14 @@ module dfdiv_tb;
     previous_ack       = 1'b0;
     core_fall_time     = 0;
     core_rise_time     = 0;
+    reg_rise_time      = 0;
     acks               = 0;
     hold_request       = 1'b0;
     hold_valid         = 1'b0;
     tag_counter        = 0;
-    $display("test %s, clk %0.3f ns, reg_clk %0.3f ns", test, clk_period_ns, reg_period_ns);
+    draw_reg_phase(test);
+    $display("test %s, clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0d ps (+reg_phase_ps=%0d)",
+             test, clk_period_ns, reg_period_ns, reg_phase_ps, reg_phase_ps);
 
     fork
       run_core_clock();
@@ -1513,7 +2623,9 @@ module dfdiv_tb;
     join_none
 
     load_table_image();
-    test_mode = test == "test_mode";
+    test_mode = tests[0] == "test_mode";
+    if (test_mode && tests.size() > 1)
+      fail("test_mode runs alone");
     power_on_reset();
 
     // Test mode runs specials only, which read no table.
@@ -1522,25 +2634,29 @@ module dfdiv_tb;
     else
       firmware_start(37);
 
-    case (test)
-      "specials": begin
-        run_file("specials.vec", 1);
-        run_file("exceptions.vec", 1);
-      end
-      "random": begin
-        run_file("random.vec", 2);
-        run_file("review.vec", 2);
-      end
-      "kill":          test_kill();
-      "core_reset":    test_core_reset();
-      "reg_reset":     test_reg_reset();
-      "registers":     test_registers();
-      "parity":        test_parity();
-      "workload":      test_workload();
-      "test_mode":     test_test_mode();
-      "reset_overlap": test_reset_overlap();
-      default:         fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[index]) begin
+      case (tests[index])
+        "specials": begin
+          run_file("specials.vec", 1);
+          run_file("exceptions.vec", 1);
+        end
+        "random": begin
+          run_file("random.vec", 2);
+          run_file("review.vec", 2);
+        end
+        "kill":          test_kill();
+        "core_reset":    test_core_reset();
+        "reg_reset":     test_reg_reset();
+        "registers":     test_registers();
+        "parity":        test_parity();
+        "workload":      test_workload();
+        "test_mode":     test_test_mode();
+        "reset_overlap": test_reset_overlap();
+        "short_reset":   test_short_reset();
+        default:         fail($sformatf("unknown test %s", tests[index]));
+      endcase
+      wait_idle();
+    end
 
     wait_idle();
     wait_core_edges(8);

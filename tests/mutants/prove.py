@@ -99,6 +99,47 @@ CLOCK_CHECK = """module clock_toggle_check (input clk);
 endmodule
 """
 
+# Once reg_clk has started, each of its phases lasts LOW to HIGH steps. clk
+# takes two steps a period, so the reg_clk period lies between LOW and HIGH
+# clk periods, in any phase to clk.
+REG_CLOCK_CHECK = """
+module reg_clock_check (input reg_clk);
+  reg [3:0] count = 4'd0;
+  reg previous = 1'b0;
+  reg started = 1'b0;
+  always @($global_clock) begin
+    previous <= reg_clk;
+    if (reg_clk != previous) begin
+      count <= 4'd1;
+      started <= 1'b1;
+    end else if (count != 4'd15)
+      count <= count + 4'd1;
+  end
+  always @* begin
+    if (started && count < 4'd{low})
+      assume (reg_clk == previous);
+    if (started && count >= 4'd{high})
+      assume (reg_clk != previous);
+  end
+endmodule
+"""
+
+# Both reset pins are held low for the first 15 steps, as the Integration
+# note asks at power-up. From the zero start alone the core's reset pipeline
+# pulses rst without any core reset at the pin, which no real power-up does,
+# and which the register side is not built to notice.
+POWER_UP_CHECK = """
+module power_up_check (input rst_n, input reg_rst_n);
+  reg [3:0] steps = 4'd0;
+  always @($global_clock)
+    if (steps != 4'd15)
+      steps <= steps + 4'd1;
+  always @*
+    if (steps != 4'd15)
+      assume (!rst_n && !reg_rst_n);
+endmodule
+"""
+
 HARNESSES = {
     "111": {
         "change": "u_unpack.round_below_zero loaded in every cycle",
@@ -199,10 +240,16 @@ HARNESSES["105"] = {
 
 # Mutant 108 inverts the load condition of rdata_reg, which then loads at
 # every reg_clk edge but the one that finishes the handshake. Its only reader
-# is reg_rdata. This harness does not prove, because the base case finds
-# traces in which a request finishes on an acknowledge that is not its own.
+# is reg_rdata. These harnesses run PDR, because k-induction stops at
+# UNKNOWN. They start with both resets held, as at power-up. reg_clk is free
+# in every step. With test_mode free too, in 108, PDR finds port differences
+# in which test_mode changes every few steps and moves each domain's reset
+# between its pin and its synchronizer. test_mode is held at 0 in functional
+# use, which 108-func assumes.
 READ_DATA_CHECKS = """
   // Read data at the port
+  power_up_check u_power_up (.rst_n (rst_n), .reg_rst_n (reg_rst_n));
+
   always_comb begin
     cover (u_regport.rdata_reg != u_regport.rdata_reg_mutant);
     assert ((reg_ack ? u_regport.rdata_reg_mutant : 32'd0) == reg_rdata);
@@ -213,6 +260,7 @@ HARNESSES["108"] = {
     "change": "u_regport.finish inverted as the load condition of rdata_reg",
     "claim": "the ports equal the original's",
     "depth": 12,
+    "engine": "abc pdr",
     "edits": [
         ("dfdiv_regport.sv",
          "  // Core reset catcher\n",
@@ -232,10 +280,186 @@ HARNESSES["108-func"] = {
     "change": HARNESSES["108"]["change"] + ", test_mode at 0",
     "claim": "the ports equal the original's",
     "depth": 26,
+    "engine": "abc pdr",
     "edits": HARNESSES["108"]["edits"][:1] + [
         ("dfdiv.sv", "\nendmodule",
          READ_DATA_CHECKS + PROOF_CHECKS.replace("assume (!scan_en);", "assume (!scan_en);\n    assume (!test_mode);")),
     ],
+}
+
+# The same with reg_clk phases of 2 to 12 steps, which covers the bench's
+# reg_clk of 2 ns and the specification's ratio of the two clocks.
+BOUNDED_CHECKS = PROOF_CHECKS.replace(
+    "  clock_toggle_check u_clock_check (.clk (clk));\n",
+    "  clock_toggle_check u_clock_check (.clk (clk));\n"
+    "  reg_clock_check u_reg_clock_check (.reg_clk (reg_clk));\n")
+
+HARNESSES["108-bounded"] = {
+    "change": HARNESSES["108"]["change"] + ", reg_clk of 2 to 12 clk periods",
+    "claim": "the ports equal the original's",
+    "depth": 12,
+    "engine": "abc pdr",
+    "reg_clock": (2, 12),
+    "edits": HARNESSES["108"]["edits"][:1] + [("dfdiv.sv", "\nendmodule", READ_DATA_CHECKS + BOUNDED_CHECKS)],
+}
+
+# A control that must fail. Its shadow loads only when a request starts and
+# keeps the word of the request before.
+HARNESSES["108-bounded-control"] = {
+    **HARNESSES["108-bounded"],
+    "change": "control, rdata_reg loaded when a request starts",
+    "edits": [(name, old, new.replace("if (!finish)", "if (start)"))
+              for name, old, new in HARNESSES["108-bounded"]["edits"]],
+}
+
+# No mutant: a request held with both resets released must be acknowledged
+# within RESPONSE steps, which rules out a handshake that locks up. reg_clk
+# toggles from the first step, with phases of 1 to 4 steps, so its period
+# lies between one and four clk periods. The bound is the Interface's first
+# access after a reset, 30 clk and 16 reg_clk cycles, in steps.
+RESPONSE_CHECK = """
+module response_check (input reg_clk, input rst_n, input reg_rst_n, input reg_req, input reg_ack);
+  reg [2:0] phase = 3'd0;
+  reg previous = 1'b0;
+  reg [7:0] steps = 8'd0;
+  always @($global_clock) begin
+    previous <= reg_clk;
+    phase <= reg_clk != previous ? 3'd1 : phase + 3'd1;
+    if (!rst_n || !reg_rst_n || !reg_req || reg_ack)
+      steps <= 8'd0;
+    else if (steps != 8'd255)
+      steps <= steps + 8'd1;
+  end
+  always @* begin
+    if (phase >= 3'd4)
+      assume (reg_clk != previous);
+    assert (steps < 8'd{limit});
+  end
+endmodule
+"""
+
+RESPONSE_STEPS = 2 * 30 + 2 * 4 * 16
+
+# The handshake meets the rest of the core only at the table port, where a
+# seed read wins over a table access. The harness cuts the sequencer's read
+# from the seed unit and feeds it a free read that never comes at two clk
+# edges in a row, which response-read proves of the sequencer. Without the
+# cut the whole datapath stays in the cone of the table port, where PDR
+# does not finish. The free read is made in this module, because an
+# undriven wire in the RTL is optimized apart from the register that
+# samples it before it is made free.
+SEED_READ_CHECK = """
+module seed_read_check (input clk, output read);
+  reg previous = 1'b0;
+  assign read = $anyseq;
+  always @(posedge clk) previous <= read;
+  always @* assume (!(read && previous));
+endmodule
+"""
+
+READ_CUT = """
+  // Free seed read, never at two clk edges in a row
+  logic seed_read_free;
+
+  seed_read_check u_seed_read_check (.clk (clk), .read (seed_read_free));
+
+  dfdiv_seed u_seed ("""
+
+HARNESSES["response"] = {
+    "change": "none, a held request is acknowledged within %d steps" % RESPONSE_STEPS,
+    "claim": "no request waits longer than the Interface's bound, given response-read",
+    "depth": 12,
+    "engine": "abc pdr",
+    "checks": RESPONSE_CHECK.format(limit=RESPONSE_STEPS) + SEED_READ_CHECK,
+    "edits": [
+        ("dfdiv.sv", "\n  dfdiv_seed u_seed (", READ_CUT),
+        ("dfdiv.sv", "    .read         (seed_read),\n", "    .read         (seed_read_free),\n"),
+        ("dfdiv.sv", "\nendmodule",
+         "\n  response_check u_response_check (.reg_clk (reg_clk), .rst_n (rst_n), .reg_rst_n (reg_rst_n),\n"
+         "                                   .reg_req (reg_req), .reg_ack (reg_ack));\n"
+         + PROOF_CHECKS.replace("assume (!scan_en);", "assume (!scan_en);\n    assume (!test_mode);"))],
+}
+
+# No mutant: the sequencer never reads a seed at two clk edges in a row, so
+# a table access waits at most one cycle. All inputs but scan_en are free.
+READ_CHECKS = """
+  // Seed reads at two clk edges in a row
+  logic seed_read_previous;
+
+  always_ff @(posedge clk) begin
+    seed_read_previous <= seed_read;
+  end
+
+  always_comb begin
+    cover (seed_read);
+    assert (!(seed_read && seed_read_previous));
+  end
+"""
+
+HARNESSES["response-read"] = {
+    "change": "none, no seed read at two clk edges in a row",
+    "claim": "a table access waits at most one cycle for a seed read",
+    "depth": 6,
+    "edits": [("dfdiv.sv", "\nendmodule", READ_CHECKS + PROOF_CHECKS)],
+}
+
+# A control that must fail: the read is also asserted in the state after it.
+# An operation can start only after a register write to CONTROL, so the
+# search must be deeper than the proof's induction to reach one.
+HARNESSES["response-read-control"] = {
+    **HARNESSES["response-read"],
+    "change": "control, seed read held into the SEED state",
+    "depth": 30,
+    "edits": HARNESSES["response-read"]["edits"] + [
+        ("dfdiv_sequencer.sv", "      SEED: begin\n", "      SEED: begin\n        seed_read = 1'b1;\n")],
+}
+
+# No mutant: while the register side is linked and no reset is seen, the
+# core holds no flush to answer, so a raised request never waits for an echo
+# that in turn waits for the request to fall. reg_clk is free.
+LINK_CHECKS = """
+  // Link state
+  always_comb begin
+    if (u_regport.linked && !u_regport.core_reset_seen && !reg_rst) begin
+      assert (u_regbank.hs_flush == u_regbank.hs_flushed);
+      assert (u_regbank.hs_flush == u_regport.hs_flush);
+    end
+  end
+"""
+
+HARNESSES["link"] = {
+    "change": "none, the core holds no flush while the port is linked",
+    "claim": "the tag and its echo agree on both sides while linked",
+    "depth": 12,
+    "engine": "abc pdr",
+    "edits": [("dfdiv.sv", "\nendmodule",
+               LINK_CHECKS + PROOF_CHECKS.replace("assume (!scan_en);", "assume (!scan_en);\n    assume (!test_mode);"))],
+}
+
+# A control that must fail: the register reset loads the tag from the echo
+# even while a core reset is seen, as in the first RTL of the tag.
+HARNESSES["link-control"] = {
+    **HARNESSES["link"],
+    "change": "control, tag loaded from an echo from before a core reset",
+    "edits": HARNESSES["link"]["edits"] + [
+        ("dfdiv_regport.sv", "hs_flush <= core_reset_seen || !hs_flushed;", "hs_flush <= !hs_flushed;")],
+}
+
+# A control that must fail, with a bound below the time that a table read
+# takes.
+HARNESSES["response-control"] = {
+    **HARNESSES["response"],
+    "change": "control, bound of 20 steps",
+    "checks": RESPONSE_CHECK.format(limit=20) + SEED_READ_CHECK,
+}
+
+# A control that must fail: with a seed read allowed at every clk edge, a
+# table access can wait for ever, so the bound rests on response-read.
+HARNESSES["response-free-read-control"] = {
+    **HARNESSES["response"],
+    "change": "control, seed read free at every clk edge",
+    "checks": RESPONSE_CHECK.format(limit=RESPONSE_STEPS)
+              + SEED_READ_CHECK.replace("  always @* assume (!(read && previous));\n", ""),
 }
 
 # A control that must fail. Its shadow takes the inverted value, which the
@@ -282,7 +506,12 @@ def build_harness(mutant, folder):
         (rtl / name).write_text(GENERATED.format(name=name) + texts[name])
         files.append(rtl / name)
     (rtl / "fakeram7_64x21.v").write_text(SRAM_STUB)
-    (rtl / "clock_toggle_check.v").write_text(CLOCK_CHECK)
+    checks = CLOCK_CHECK + POWER_UP_CHECK
+    if "reg_clock" in spec:
+        low, high = spec["reg_clock"]
+        checks += REG_CLOCK_CHECK.format(low=low, high=high)
+    checks += spec.get("checks", "")
+    (rtl / "clock_toggle_check.v").write_text(checks)
     shutil.copy(ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.v", rtl)
     files += [rtl / "ICGx1_ASAP7_75t_R.v", rtl / "fakeram7_64x21.v", rtl / "clock_toggle_check.v"]
     return files
@@ -294,14 +523,17 @@ def build_harness(mutant, folder):
 
 # Registers start at zero, as in the sign-off check's own proofs. The
 # multiplier's assertions are dropped, because they are no part of the claim
-# and are not inductive on their own.
+# and are not inductive on their own. A trace from ABC is written by the
+# Yosys simulator, because replaying it in the SMT solver takes longer than
+# the search on this design.
 def write_job(folder, files, depth, engine, mode):
     sources = " ".join(path.name for path in files if path.name != "clock_toggle_check.v")
+    trace_option = "vcd_sim on\n" if engine.startswith("abc") else ""
     job = f"""[options]
 mode {mode}
 depth {depth}
 multiclock on
-
+{trace_option}
 [engines]
 {engine}
 
@@ -340,7 +572,7 @@ def main():
     parser.add_argument("mutants", nargs="*", default=["111", "105"])
     parser.add_argument("--work", default=str(ROOT / "build" / "mutants" / "proofs"))
     parser.add_argument("--depth", type=int, help="steps of the induction, or of the search with --cover")
-    parser.add_argument("--engine", default="smtbmc yices")
+    parser.add_argument("--engine", help="SBY engine, by default the harness's own or smtbmc yices")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--cover", action="store_true",
                         help="only show that the registers can differ, within --depth steps")
@@ -356,7 +588,9 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         files = build_harness(mutant, folder)
         depth = arguments.depth or (24 if arguments.cover else HARNESSES[mutant]["depth"])
-        job = write_job(folder, files, depth, arguments.engine, "cover" if arguments.cover else "prove")
+        engine = arguments.engine or ("smtbmc yices" if arguments.cover
+                                      else HARNESSES[mutant].get("engine", "smtbmc yices"))
+        job = write_job(folder, files, depth, engine, "cover" if arguments.cover else "prove")
         status, _ = run_job(job, arguments.timeout)
         change = HARNESSES[mutant]["change"]
         if arguments.cover:

@@ -32,25 +32,25 @@ module regs_harness (
 );
 
   // Resets
-  logic core_rst_n_async;
   logic core_rst;
-  logic reg_rst_n_async;
+  logic core_in_reset;
   logic reg_rst;
+  logic reg_in_reset;
 
   dfdiv_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_in    (rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (core_rst_n_async),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .in_reset    (core_in_reset)
   );
 
   dfdiv_reset_sync u_reg_reset (
     .clk         (reg_clk),
     .rst_n_in    (reg_rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (reg_rst_n_async),
-    .rst         (reg_rst)
+    .rst         (reg_rst),
+    .in_reset    (reg_in_reset)
   );
 
   // Register domain
@@ -62,24 +62,32 @@ module regs_harness (
   logic [31:0] hs_rdata;
   logic        hs_req_core;
   logic        hs_ack_reg;
+  logic        hs_flush;
+  logic        hs_flush_core;
+  logic        hs_flushed;
+  logic        hs_flushed_reg;
+  logic        core_reset_seen;
 
   dfdiv_regport u_regport (
-    .reg_clk       (reg_clk),
-    .rst           (reg_rst),
-    .rst_n_async   (reg_rst_n_async),
-    .core_in_reset (!core_rst_n_async),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .hs_req        (hs_req),
-    .hs_write      (hs_write),
-    .hs_addr       (hs_addr),
-    .hs_wdata      (hs_wdata),
-    .hs_ack        (hs_ack_reg),
-    .hs_rdata      (hs_rdata)
+    .reg_clk         (reg_clk),
+    .rst             (reg_rst),
+    .in_reset        (reg_in_reset),
+    .core_in_reset   (core_in_reset),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .hs_req          (hs_req),
+    .hs_write        (hs_write),
+    .hs_addr         (hs_addr),
+    .hs_wdata        (hs_wdata),
+    .hs_ack          (hs_ack_reg),
+    .hs_rdata        (hs_rdata),
+    .hs_flush        (hs_flush),
+    .hs_flushed      (hs_flushed_reg),
+    .core_reset_seen (core_reset_seen)
   );
 
   // Crossings
@@ -95,6 +103,20 @@ module regs_harness (
     .rst (1'b0),
     .d   (hs_ack),
     .q   (hs_ack_reg)
+  );
+
+  dfdiv_sync u_sync_flush (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (hs_flush),
+    .q   (hs_flush_core)
+  );
+
+  dfdiv_sync u_sync_flushed (
+    .clk (reg_clk),
+    .rst (core_reset_seen),
+    .d   (hs_flushed),
+    .q   (hs_flushed_reg)
   );
 
   // Core domain
@@ -115,6 +137,8 @@ module regs_harness (
     .hs_wdata           (hs_wdata),
     .hs_ack             (hs_ack),
     .hs_rdata           (hs_rdata),
+    .hs_flush           (hs_flush_core),
+    .hs_flushed         (hs_flushed),
     .enable             (enable),
     .busy               (busy),
     .parity_error_event (valid && parity_error),
