@@ -30,10 +30,10 @@ $(BUILD)/equiv/in/stages: $(SYNTH_DIR)/dfdiv.v
 	cp -r $(SYNTH_DIR)/stages $@
 
 # ----------------------------------------------------------------------------
-# Routed netlist, after the ECO
+# Routed netlist, after the last stage on the routed database
 # ----------------------------------------------------------------------------
 
-$(BUILD)/equiv/in/dfdiv_routed.v: $(ECO_DIR)/5_route.odb
+$(BUILD)/equiv/in/dfdiv_routed.v: $(LAST_ROUTE_DIR)/5_route.odb
 	STAGE_DB=$< STAGE_NETLIST=$(EQUIV_DIR)/dfdiv_scan.v $(LAYOUT_RUN) flow/write_netlist.tcl \
 	  > $(BUILD)/equiv/write_netlist.log 2>&1 || (tail -20 $(BUILD)/equiv/write_netlist.log; exit 1)
 	python3 $(TOOLS_DIR)/equiv/drop_port.py --top dfdiv --port scan_out $(EQUIV_DIR)/dfdiv_scan.v $@

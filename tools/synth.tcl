@@ -52,6 +52,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build
 # ----------------------------------------------------------------------------
 
+# The leakiest twin of a cell counts as this share larger, so SLVT is taken
+# only where the slack calls for it.
+set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
+
 # The inner stages guide eqcheck from the RTL to the routed netlist.
 set stages [setting STAGES_DIR]
 synthesize -effort [setting SYNTH_EFFORT medium] {*}[expr {$stages eq "" ? {} : [list -stages $stages]}]

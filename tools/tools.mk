@@ -11,6 +11,9 @@ SYNTH_TOOL   = gatesyn
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN    = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# Share by which the leakiest threshold twin of a cell counts as larger
+SYNTH_LEAK_PRICE ?= 0.15
+
 # The log line that gives cells, area and the foretold slack
 SYNTH_SUMMARY = FLOW-040
 

@@ -1,152 +1,0 @@
-# ============================================================================
-# dfdiv_eco.toml
-# Sign-off of the register-port ECO on release 1.1
-# ============================================================================
-
-include  = ["signoff/dfdiv.limits.toml", "signoff/dfdiv_eco_frozen.toml"]
-name     = "dfdiv-eco"
-design   = "$build/patch/design.json"
-patience = 3
-
-# The build folder of the layout to judge; make signoff uses build/.
-[vars]
-build = "build"
-
-# The frozen table, with the cells that the patch removes and the flops that
-# it adds, is written from the layout ECO's report by make patch-frozen.
-
-# The patched sources are synthesized again, so equivalence judges the new
-# RTL. The layout is release 1.1's, with the patch written into it.
-[files]
-synth = "$build/patch/synth/dfdiv.v"
-def   = "$build/patch/final/dfdiv_final.def"
-gds   = "$build/patch/final/dfdiv.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dfdiv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dfdiv_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "fakeram7_64x21"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
-          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
-          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register is wider than the 21-bit table word, so the top data bits are ignored on writes"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.release_stage1", "u_core_reset.release_stage2"]
-modes  = ["func"]
-reason = "core reset pin, asserted at once and released through two flops of clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["u_reg_reset.release_stage1", "u_reg_reset.release_stage2"]
-modes  = ["func"]
-reason = "register-port reset pin, asserted at once and released through two flops of reg_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regport.hs_req", "u_regbank.hs_ack"]
-reason = "four-phase handshake levels, each taken into the other clock by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regport.hs_flush", "u_regbank.hs_flushed"]
-reason = "flush tag, toggled by the register side after either reset, and its echo from the core, each taken into the other clock by a two-flop synchronizer; the tag changes again only after its echo has been seen"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regport.hs_write", "u_regport.hs_addr", "u_regport.hs_wdata"]
-reason = "loaded only when hs_req rises and held until the next rise, which comes after the acknowledge has fallen or after a flush has been echoed; the core reads them only when the synchronized hs_req is high and no flush is under way"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regbank.hs_rdata"]
-to     = ["u_regport.rdata_reg"]
-reason = "held constant while hs_ack is high and loaded only after the synchronized hs_ack rises"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1", "u_core_reset.pipeline_stage2"]
-to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
-reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port, holds reg_ack low and clears the echo synchronizer, changes only at reg_clk edges after the first"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["accept", "issue_ready_reg"]
-reason = "the asynchronously asserted core reset gates issue_ready so that no transfer completes once it falls; a register that catches the edge is cleared by the synchronous reset three edges later, before any result can leave"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched in the layout"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# The workload run marks the window of its steady stream of operations.
-# The bench's own workload run loads the tables on a fast reg_clk, so power
-# runs it again at the 10 ns that mode func signs off.
-[power]
-workload = "+test=workload +reg_period_ns=10"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ----------------------------------------------------------------------------
-# ECO targets
-# ----------------------------------------------------------------------------
-
-# Bounds from the patch's size, derived in the Specification, section
-# Release 1.2 change.
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 818
-
-[[goal]]
-figure = "cells_removed"
-max    = 445
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 2030
