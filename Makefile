@@ -15,6 +15,7 @@ TOOLS_DIR = tools
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 
 include flow/cells.mk
+include flow/post_route.mk
 include $(TOOLS_DIR)/tools.mk
 
 PIN = taskset -c $(CPUS)
@@ -39,7 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final signoff signoff-eco signoff-base check-floorplan check-cells check-clocks \
+.PHONY: all synth floorplan place cts route eco recover coupling final signoff check-floorplan check-cells check-clocks \
         report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
@@ -63,12 +64,13 @@ SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 
 synth: $(SYNTH_DIR)/dfdiv.v
 
-$(eval $(call stamp,synth,$(RTL_FILES) constraints/dfdiv_func.sdc flow/cells.mk $(SYNTH_SCRIPT),DIGITS_PER_PASS=$(DIGITS_PER_PASS)))
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/dfdiv_func.sdc flow/cells.mk $(SYNTH_SCRIPT),DIGITS_PER_PASS=$(DIGITS_PER_PASS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)))
 
 $(SYNTH_DIR)/dfdiv.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
 	@rm -rf $(@D)/stages
 	@DESIGN_NAME=dfdiv RESULTS_DIR=$(@D) DIGITS_PER_PASS=$(DIGITS_PER_PASS) NUM_CORES=$(THREADS) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	STAGES_DIR=$(@D)/stages \
 	LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" DONT_USE_CELLS="$(DESIGN_DONT_USE)" \
 	VERILOG_FILES="$(RTL_FILES)" SDC_FILE=constraints/dfdiv_func.sdc \
@@ -174,14 +176,57 @@ $(ECO_DIR)/5_route.odb: $(STAMPS)/eco.sha256
 	  grep "^ECO" $(@D)/logs/eco_$$mode.log; \
 	done
 
+# Power recovery gives the slack beyond its margin to power, and the
+# coupling stage then cures the nets ahead of asynchronous set and reset
+# pins, both on the routed database.
+RECOVER_DIR  = $(BUILD)/recover
+COUPLING_DIR = $(BUILD)/coupling
+
+recover: $(RECOVER_DIR)/5_route.odb
+
+RECOVER_SETTINGS = RECOVER_PASSES=$(RECOVER_PASSES) RECOVER_PERCENT=$(RECOVER_PERCENT) \
+                   RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_HOLD_MARGIN=$(RECOVER_HOLD_MARGIN)
+
+$(eval $(call stamp,recover,$(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc flow/post_route.mk flow/recover.tcl \
+                            constraints/dfdiv_func.sdc,$(RECOVER_SETTINGS)))
+
+$(RECOVER_DIR)/5_route.odb: $(STAMPS)/recover.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc $(@D)/
+	$(ORFS) $(call stage_dirs,recover) run RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=recover \
+	  RECOVER_SDC=$(abspath constraints/dfdiv_func.sdc) $(RECOVER_SETTINGS) > /dev/null \
+	  || { grep -h "^Error\|^Recovery" $(@D)/logs/recover.log | tail -5; exit 1; }
+	@grep -h "^Recovery" $(@D)/logs/recover.log
+
+coupling: $(COUPLING_DIR)/5_route.odb
+
+COUPLING_SETTINGS = COUPLING_BUFFER=$(COUPLING_BUFFER) COUPLING_NEIGHBOUR_SHARE=$(COUPLING_NEIGHBOUR_SHARE) \
+                    COUPLING_ROUNDS=$(COUPLING_ROUNDS)
+
+$(eval $(call stamp,coupling,$(RECOVER_DIR)/5_route.odb $(RECOVER_DIR)/5_route.sdc flow/post_route.mk \
+                             flow/coupling_eco.tcl $(TOOLS_DIR)/coupling.tcl,$(COUPLING_SETTINGS)))
+
+$(COUPLING_DIR)/5_route.odb: $(STAMPS)/coupling.sha256
+	rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	cp $(RECOVER_DIR)/5_route.sdc $(@D)/
+	$(ORFS) $(call stage_dirs,coupling) run RUN_SCRIPT=$(abspath flow/coupling_eco.tcl) RUN_LOG_NAME_STEM=coupling_eco \
+	  COUPLING_START=$(abspath $(RECOVER_DIR)/5_route.odb) $(COUPLING_SETTINGS) > /dev/null \
+	  || { grep -h "^Error\|^Coupling" $(@D)/logs/coupling_eco.log | tail -8; exit 1; }
+	@grep -h "^Coupling check\|^Coupling round\|^Coupling route\|^Coupling timing after" $(@D)/logs/coupling_eco.log
+
+# The final stage only adds fill and writes the DEF, GDS and netlist.
+LAST_ROUTE_DIR = $(COUPLING_DIR)
+
 final: $(FINAL_DIR)/dfdiv_final.def $(FINAL_DIR)/dfdiv.gds
 
-$(eval $(call stamp,final,$(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc flow/route.mk flow/final_layers.tcl))
+$(eval $(call stamp,final,$(LAST_ROUTE_DIR)/5_route.odb $(LAST_ROUTE_DIR)/5_route.sdc flow/route.mk flow/final_layers.tcl))
 
 $(FINAL_DIR)/6_final.odb: $(STAMPS)/final.sha256
 	rm -rf $(@D)
 	@mkdir -p $(@D)
-	cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc $(@D)/
+	cp $(LAST_ROUTE_DIR)/5_route.odb $(LAST_ROUTE_DIR)/5_route.sdc $(@D)/
 	$(ORFS) $(call stage_dirs,final) do-finish do-gds
 
 $(FINAL_DIR)/dfdiv_final.def: $(FINAL_DIR)/6_final.odb
@@ -207,18 +252,9 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # ----------------------------------------------------------------------------
 
 # A whole sign-off run takes about 36 GB, so a second one is refused while
-# another is under way on the machine. make signoff judges the current
-# release 1.3, which is release 1.2's layout with the short-reset patch;
-# make signoff-eco judges release 1.2 and make signoff-base release 1.1.
-signoff: final check-floorplan check-cells patch-final patch2-final patch2-checks check-patch2-frozen
-	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
-	signoff run signoff/dfdiv_eco2.toml
-
-signoff-eco: final check-floorplan check-cells patch-final patch-checks check-patch-frozen
-	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
-	signoff run signoff/dfdiv_eco.toml
-
-signoff-base: final check-floorplan check-cells check-clocks equiv
+# another is under way on the machine. Earlier releases rebuild by checkout
+# of their own commits.
+signoff: final check-floorplan check-cells check-clocks equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
@@ -268,12 +304,9 @@ report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
 	python3 scripts/cell_classes.py $^
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) \
+	  $(COUPLING_DIR) $(FINAL_DIR) $(STAMPS)
 
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
 include flow/views.mk
-
-include eco/eco.mk
-include flow/patch.mk
-include eco/short_reset.mk

@@ -70,9 +70,14 @@ from   = ["u_regport.hs_req", "u_regbank.hs_ack"]
 reason = "four-phase handshake levels, each taken into the other clock by a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.hs_flush", "u_regbank.hs_flushed"]
+reason = "flush tag, toggled by the register side after either reset, and its echo from the core, each taken into the other clock by a two-flop synchronizer; the tag changes again only after its echo has been seen"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regport.hs_write", "u_regport.hs_addr", "u_regport.hs_wdata"]
-reason = "held constant while hs_req is high and used only after the synchronized hs_req rises"
+reason = "loaded only when hs_req rises and held until the next rise, which comes after the acknowledge has fallen or after a flush has been echoed; the core reads them only when the synchronized hs_req is high and no flush is under way"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,15 +87,15 @@ reason = "held constant while hs_ack is high and loaded only after the synchroni
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "u_core_reset.release_stage2"]
-to     = ["u_regport.core_reset_seen"]
-reason = "the core reset sets this reg_clk flag asynchronously; the flag holds back reg_ack until the next request and lets a register-domain reset clear a pending handshake only while the core side is in reset too; either value at the edge where it is set gives a legal outcome and the flag is steady from the next reg_clk edge, so its release needs no synchronizer"
+from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1", "u_core_reset.pipeline_stage2"]
+to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
+reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port, holds reg_ack low and clears the echo synchronizer, changes only at reg_clk edges after the first"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["accept", "issue_ready_reg"]
-reason = "the asynchronously asserted core reset gates issue_ready so that no transfer completes once it falls; a register that catches the edge is cleared by the synchronous reset three edges later, before any result can leave"
+reason = "the core's reset span, set asynchronously when rst_n falls and held until the synchronous reset is released, gates issue_ready so that no transfer completes once the pin falls; a register that catches the edge is cleared by the synchronous reset three edges later, before any result can leave"
 
 # ----------------------------------------------------------------------------
 # Scan
