@@ -9,7 +9,7 @@ VIEW_CORNERS  = ss tt ff
 # Upper end of the clock slew range at the clk and reg_clk pins (ps)
 CLOCK_SLEW_MAX = 50
 
-.PHONY: views check-arcs check-pins check-insertion
+.PHONY: views check-arcs check-pins check-abstract check-insertion
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -101,6 +101,13 @@ check-arcs: $(VIEW_FILES) $(VIEWS_DIR)/dfdiv_views.sdc
 
 check-pins: $(VIEWS_DIR)/dfdiv.lef
 	python3 scripts/check_pins.py $< --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --rtl rtl/dfdiv.sv
+
+# Outline, pins and supply pins as released in 1.3. The obstructions are
+# left out, because they follow the cells of each layout.
+ABSTRACT_REFERENCE = tests/cases/abstract_release13.lef
+
+check-abstract: $(VIEWS_DIR)/dfdiv.lef
+	python3 scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE)
 
 # Earliest and latest clock arrival of each model at clock slews of 10 ps,
 # 40 ps and the top of the range, with SS held to the guarded window
