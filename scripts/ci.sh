@@ -33,22 +33,14 @@ step() {
 # Model and unit tests
 # ----------------------------------------------------------------------------
 
-step model-tests python3 -m pytest -q -p no:cacheprovider tests/model tests/unit/regs tests/unit/units
+step model-tests python3 -m pytest -q -p no:cacheprovider tests/model tests/unit/regs tests/unit/units tests/unit/abstract
 step multiplier-test bash tests/unit/mul/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off: sources, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 
-# Release 1.1's sources are frozen, so their bench runs as a regression. The
-# release 1.2 and 1.3 patches are applied to a copy, whose sources, bench,
-# coverage and mutants are judged by release 1.3's configuration.
-step signoff-function-base signoff run signoff/dfdiv.toml --only lock,design,bench \
-  -j "$THREADS" --out build/signoff/ci-function-base
-step patch-copy make --no-print-directory patch2-copy
-step unit-regs-patch env REGS_RTL_DIR="$PWD/build/patch2/src/rtl" \
-  python3 -m pytest -q -p no:cacheprovider build/patch2/src/tests/unit/regs
-step signoff-function signoff run signoff/dfdiv_eco2.toml --only lock,design,bench,coverage,mutants \
+step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,coverage,mutants \
   -j "$THREADS" --out build/signoff/ci-function
 
 # ----------------------------------------------------------------------------
@@ -59,15 +51,13 @@ step signoff-function signoff run signoff/dfdiv_eco2.toml --only lock,design,ben
 # and test_mode at 0, and link that the core holds no flush while the port
 # is linked. 108 with test_mode free too fails, which the verification
 # record lists, and is not run here.
-step mutant-proofs python3 build/patch2/src/tests/mutants/prove.py 111 105 108-func link \
-  --work build/mutants/proofs
+step mutant-proofs python3 tests/mutants/prove.py 111 105 108-func link --work build/mutants/proofs
 
 # ----------------------------------------------------------------------------
 # Overlapping resets and short reset pulses
 # ----------------------------------------------------------------------------
 
-step reset-overlap env BENCH_THREADS="$THREADS" bash build/patch2/src/tests/mutants/run_bench.sh \
-  build/patch2/src/rtl build/bench/reset-overlap \
+step reset-overlap env BENCH_THREADS="$THREADS" bash tests/mutants/run_bench.sh rtl build/bench/reset-overlap \
   "+test=reset_overlap" "+test=reset_overlap +overlap_first_ps=740" \
   "+test=reset_overlap +reg_period_ns=2" "+test=reset_overlap +reg_period_ns=0.851" \
   "+test=short_reset" "+test=short_reset +reg_period_ns=0.851" "+test=short_reset +reg_period_ns=0.3"

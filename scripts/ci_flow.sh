@@ -25,8 +25,8 @@ command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 # Synthesis to the final layout
 # ----------------------------------------------------------------------------
 
-# The final stage only adds fill and writes the DEF and GDS that sign-off
-# reads, so the routed design is judged as the final one.
+# The final stage takes the routed database after the recovery and
+# coupling stages, and only adds fill and writes the DEF and GDS.
 make THREADS="$THREADS" CPUS="$CPUS" place
 make THREADS="$THREADS" CPUS="$CPUS" final
 
@@ -60,7 +60,7 @@ make check-clocks || status=1
 # LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC from the final layout;
 # every Liberty arc against flat timing, the pins of the LEF, and the
 # models' clock insertion over the slew range.
-make THREADS="$THREADS" CPUS="$CPUS" views check-arcs check-pins check-insertion || status=1
+make THREADS="$THREADS" CPUS="$CPUS" views check-arcs check-pins check-abstract check-insertion || status=1
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
