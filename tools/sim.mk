@@ -4,9 +4,9 @@
 # ============================================================================
 
 VERIF_DIR   ?= $(BUILD)/verif
-SIM_DB      ?= $(PLACE_DIR)/3_place.odb
+SIM_DB      ?= $(FINAL_DIR)/6_final.odb
 SIM_NETLIST ?= $(VERIF_DIR)/dfdiv_netlist.v
-SCAN_LOG    ?= $(PLACE_DIR)/logs/3_3_place_gp.log
+SCAN_LOG    ?= $(CTS_DIR)/logs/4_1_cts.log
 SIM_THREADS ?= 2
 GATE_SIM     = SIM_THREADS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) $(TOOLS_DIR)/gate_sim.sh
 
@@ -25,7 +25,7 @@ $(VERIF_DIR)/dfdiv_netlist.v: $(SIM_DB) flow/write_netlist.tcl
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# Chain lengths as the stitch printed them, one plusarg a chain
+# Chain lengths as the clock tree stage stitched them, one plusarg a chain
 SCAN_LENGTHS = $(shell sed -n 's/^Scan chain \([0-9]*\): \([0-9]*\) flops$$/+chain\1=\2/p' $(SCAN_LOG) 2> /dev/null)
 
 scan-sim: $(SIM_NETLIST)
