@@ -139,7 +139,8 @@ FINAL_DIR = $(BUILD)/final
 cts: $(CTS_DIR)/4_cts.odb
 
 $(eval $(call stamp,cts,$(PLACE_DIR)/3_place.odb $(PLACE_DIR)/3_place.sdc flow/cts.mk flow/cts_tree.tcl \
-                        flow/cts_hang.tcl flow/cts_repair.tcl constraints/dfdiv_func.sdc $(TOOLS_DIR)/tools.mk))
+                        flow/cts_hang.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan.tcl \
+                        constraints/dfdiv_func.sdc $(TOOLS_DIR)/tools.mk))
 
 $(CTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	rm -rf $(@D)

@@ -9,6 +9,9 @@
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC)
 
+# Scan links follow the clock leaves, which exist only now
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 estimate_parasitics -placement
 report_clock_latency -digits 1
 

@@ -20,7 +20,8 @@ CLOCK_SLEW_MAX = 50
 # written again.
 FINAL_LAYOUT = $(FINAL_DIR)/6_final.odb
 FINAL_SPEF   = $(FINAL_DIR)/6_final.spef
-FINAL_FILES  = $(FINAL_LAYOUT) $(FINAL_SPEF) $(FINAL_DIR)/6_final.v $(FINAL_DIR)/dfdiv.gds
+SCAN_CHAINS  = $(CTS_DIR)/dfdiv_scan_chains.txt
+FINAL_FILES  = $(FINAL_LAYOUT) $(FINAL_SPEF) $(FINAL_DIR)/6_final.v $(FINAL_DIR)/dfdiv.gds $(SCAN_CHAINS)
 VIEW_SOURCES = flow/views.mk flow/views_lib.tcl flow/views_lef.tcl scripts/views_files.py flow/cells.mk \
                $(TOOLS_DIR)/tools.mk constraints/dfdiv_func.sdc constraints/dfdiv_shift.sdc
 
@@ -48,7 +49,7 @@ $(VIEWS_DIR)/inputs.sha256: FORCE
 
 VIEW_FILES = $(VIEWS_DIR)/dfdiv.gds $(VIEWS_DIR)/dfdiv.lef $(VIEWS_DIR)/dfdiv.v \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dfdiv_$(corner).lib $(VIEWS_DIR)/dfdiv_$(corner).spef) \
-             $(VIEWS_DIR)/dfdiv_func.sdc $(VIEWS_DIR)/dfdiv_shift.sdc
+             $(VIEWS_DIR)/dfdiv_func.sdc $(VIEWS_DIR)/dfdiv_shift.sdc $(VIEWS_DIR)/dfdiv_scan_chains.txt
 
 views: $(VIEW_FILES)
 
@@ -60,6 +61,12 @@ $(VIEWS_DIR)/dfdiv.v: $(VIEWS_DIR)/inputs.sha256
 
 $(VIEWS_DIR)/dfdiv_%.sdc: constraints/dfdiv_%.sdc $(VIEWS_DIR)/inputs.sha256
 	cp $< $@
+
+# The chains are stitched in the clock tree stage, and later stages only add
+# buffers on their links, so the order written there holds for the final
+# layout.
+$(VIEWS_DIR)/dfdiv_scan_chains.txt: $(VIEWS_DIR)/inputs.sha256
+	cp $(SCAN_CHAINS) $@
 
 # ASAP7 has one set of extraction rules, so every corner gets the same
 # parasitics.
