@@ -311,3 +311,4 @@ clean:
 include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
 include flow/views.mk
+include flow/power.mk
