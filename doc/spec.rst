@@ -736,6 +736,123 @@ Figure               Derivation                                          Bound
 The goals were fixed before the layout ECO of this patch ran. Besides them,
 the release's limits hold unchanged for the patched layout.
 
+Release 1.4 change
+=====================
+
+Scope
+=====
+
+Release 1.4 has release 1.3's function, built from sources into which both
+patches were rolled, and is laid out again from synthesis behind release
+1.3's abstract. Outline, pins, pin order, supply pins, constraints, port
+budgets, derates, clock window and skew limits, the floorplan of section
+Floorplan and the repair margins are kept. The new layout aims at lower
+power, and its levers and targets are derived here from the power of
+release 1.3 by class, measured at TT over the workload window of the
+sign-off run with the breakdown of the release record.
+
+Power of release 1.3
+====================
+
+The table gives release 1.3's standard-cell power by class, in mW. The
+classes add up to the sign-off figure of 32.389 mW, of which 19.590 mW is
+the SRAMs' (the stated 18.0 mW and 1.590 mW of Liberty leakage and clock
+pin power).
+
+===================================  ========  =========  =======  ======
+Class                                Internal  Switching  Leakage  Total
+===================================  ========  =========  =======  ======
+Clock tree and clock gates           1.022     1.623      0.001    2.647
+Register clock pins                  4.670     0          0        4.670
+Registers, rest                      0.563     0.331      0.019    0.912
+Combinational logic                  1.565     1.965      0.168    3.697
+Hold buffers (2,626)                 0.041     0.012      0.000    0.054
+Setup repair buffers and gates       0.140     0.646      0.026    0.812
+Port and other buffers               0.002     0.005      0.000    0.007
+Standard cells                       8.003     4.582      0.214    12.799
+===================================  ========  =========  =======  ======
+
+The clock network draws 7.36 mW, 57 % of the standard-cell power, and
+4.67 mW of that is the clock pins of the 7,079 registers. That is 0.66 uW a
+register, the draw of a register clocked on every cycle. In the workload
+run, 2,334 registers sit on the free clock, and 2,151 of them load through
+an enable whose outputs toggle less than 0.05 times a cycle: the operand,
+unpack, round and pack registers, which load about once an operation.
+Leakage is small at TT (0.214 mW, 0.194 mW of it in SLVT cells, which leak
+about ten times as much as LVT and a hundred times as much as RVT) but is
+1.391 mW at SS. An SLVT register also draws about 50 % more at its clock
+pin than an RVT one. Hold buffers draw little, and most of their cost is
+area (1,671 on scan links).
+
+Levers
+======
+
+Each lever below acts on a class of the table. Estimates are from the
+figures of release 1.3, the kit's Liberty and trial syntheses of the
+rolled-up sources.
+
+========================  ============================================  =============
+Lever                     Action                                        Estimate
+========================  ============================================  =============
+Clock gates for           Synthesis infers a clock gate for each        -1.2 mW
+enable registers          enable of at least 16 register bits on clk,
+                          2,151 bits behind 140 gates, whose test
+                          enable is joined to ``scan_en``. The gated
+                          registers lose their clock pin power when
+                          idle (up to 1.42 mW) less the gates' own
+                          draw (about 0.2 mW). The enable
+                          multiplexers go (synthesis area -3 %).
+Threshold plan            Synthesis prices the leakiest twin of a       -0.15 mW
+                          cell 15 % larger (SLVT 27.3 % to 11.1 % of
+                          the synthesized cells). A recovery stage on
+                          the routed database swaps cells with setup
+                          slack beyond 20 ps at SS from SLVT to LVT
+                          and from LVT to RVT, same footprint, the
+                          clock network aside, timed at SS and FF.
+Scan chains stitched      Chains stitched again along the clock         -0.04 mW,
+after the clock trees     leaves once the trees exist (links across     about -80 um2
+                          leaves 2,875 to 248 on release 1.1's
+                          placement, scan-link hold buffers of that
+                          stage 786 to 32).
+Setup repair buffers      No lever of its own. The gates remove the     none claimed
+                          enable multiplexers from the loading paths,
+                          and repair margins stay as they are.
+Clock tree strength       Kept: the tree cells drive the leaf nets      none claimed
+                          that the register pins load, and the trunks
+                          set the insertion window.
+========================  ============================================  =============
+
+An RTL change for power is not planned. The clock gates come from synthesis
+of the unchanged RTL, and the final netlist is proved equal to it.
+
+Targets
+=======
+
+The targets below are derived from the levers, and the floors are the
+release's requirements. All power figures are at TT over the workload
+window of the sign-off run, measured as for release 1.3.
+
+=================================  ==============  ===========  ==============
+Figure                             Release 1.3     Floor        Target
+=================================  ==============  ===========  ==============
+Standard-cell power                12.799 mW       11.519 mW    11.3 mW
+Register clock pins                4.670 mW        -            3.5 mW
+Standard-cell leakage at SS        1.391 mW        -            1.0 mW
+Hold buffers on scan links         1,671           835          300
+Longest scan chain                 637 flops       637          637
+SLVT share of final cells          31.5 %          25 %         20 %
+Standard-cell area                 9,451.4 um2     < 9,451.4    9,300 um2
+Setup-repair buffers               3,947           -            3,947
+Worst setup at SS                  +19.0 ps        +10 ps       +10 ps
+=================================  ==============  ===========  ==============
+
+Scan-link hold buffers are counted as chains of hold buffers that end at a
+scan input, and the longest chain in flops. The standard-cell area leaves
+out fill, decap, taps and endcaps. The clock window, skew, port-register
+spread, IR drop, latency and every other limit hold unchanged, and the
+coupling stage at asynchronous set and reset pins leaves no net flagged on
+the new layout.
+
 =============================
 Verification and sign-off
 =============================
@@ -756,10 +873,8 @@ workload. The workload run prints ``FIGURE div128_cycles N``, where N is the
 longest decimal128 divide latency of the run, measured as Interface, section 2
 defines it. The same run gives the activity for power.
 
-Sign-off runs with the configuration ``signoff/dfdiv_eco2.toml`` for release
-1.3, ``signoff/dfdiv_eco.toml`` for release 1.2 and ``signoff/dfdiv.toml`` for
-release 1.1, in modes ``func`` and
-``shift``, and the final netlist is proved equal to the RTL by equivalence
+Sign-off runs with the configuration ``signoff/dfdiv.toml`` in modes
+``func`` and ``shift``, and the final netlist is proved equal to the RTL by equivalence
 checking. Scripts of the project cover the scan shift simulation through each
 chain, a four-state simulation in which no control output is unknown after
 reset, insertion delay and skew, utilization, the SLVT share, the pin
