@@ -49,6 +49,20 @@ read_sdc -read_dir [setting SDC_HELPER_DIR /opt/signoff] [setting SDC_FILE]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Registers that load through an enable get a clock gate for each enable of
+# at least SYNTH_GATE_MIN_BITS bits, so that they take no clock while they
+# hold. The scan swap joins each gate's test enable to scan_en.
+set gate_cell [setting SYNTH_GATE_CELL]
+if {$gate_cell ne ""} {
+    unset_dont_use $gate_cell
+    set_clock_gating -cells $gate_cell -min_bits [setting SYNTH_GATE_MIN_BITS 16] \
+        -except [setting SYNTH_GATE_EXCEPT]
+}
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 

@@ -14,6 +14,15 @@ SYNTH_RUN    = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Share by which the leakiest threshold twin of a cell counts as larger
 SYNTH_LEAK_PRICE ?= 0.15
 
+# Clock gates inferred for registers that load through an enable, for
+# enables of at least 16 bits. The register port and the register bank keep
+# their multiplexers: their registers are ends of the clock-domain crossing,
+# and with gates there synthesis foretold a 580 ps miss on paths from
+# reg_rst_n through the port's enables, which relaxed the whole clock.
+SYNTH_GATE_CELL     ?= ICGx1_ASAP7_75t_R
+SYNTH_GATE_MIN_BITS ?= 16
+SYNTH_GATE_EXCEPT   ?= u_regport.* u_regbank.*
+
 # The log line that gives cells, area and the foretold slack
 SYNTH_SUMMARY = FLOW-040
 
