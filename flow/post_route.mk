@@ -10,8 +10,6 @@
 # Recovery keeps 20 ps of setup slack in hand at SS for the sign-off
 # extraction, which read up to 8 ps worse than the flow's. Hold is padded
 # again only where a pass broke it.
-RECOVER_PASSES       ?= 1
-RECOVER_PERCENT      ?= 100
 RECOVER_SETUP_MARGIN ?= 20
 RECOVER_HOLD_MARGIN  ?= 5
 

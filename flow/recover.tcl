@@ -79,38 +79,122 @@ proc endpoint_histogram {when} {
 extract_all
 report_pass before
 endpoint_histogram before
+set setup_before [worst_slack -max]
 
 # ----------------------------------------------------------------------------
-# Passes
+# Threshold passes
 # ----------------------------------------------------------------------------
 
-# Each pass gives the slack beyond the margin to power, swapping cells to a
-# slower threshold flavour and down in size, then routes the changed nets
-# and times both corners on new parasitics. Hold is repaired again only if
-# a pass took it below zero.
-remove_fillers
-for {set pass 1} {$pass <= $::env(RECOVER_PASSES)} {incr pass} {
+# Twin of a master in another threshold flavour, or NULL. The flavours share
+# one footprint and pin geometry, so a swap needs no new routes.
+proc flavour_twin {master flavour} {
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] "_ASAP7_75t_$flavour" name]} {
+        return NULL
+    }
+    [ord::get_db] findMaster $name
+}
+
+# The clock network keeps its cells, so that insertion delay and skew stay
+# as built.
+proc on_clock_network {inst} {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach pattern {clkbuf_* clkload* *clk_trunk_* sram_spine_* sram_feed_*} {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst setup slack through a cell: at its outputs, and for a register at
+# its data input too, since its setup time follows the flavour.
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getMTerm] ne [[$inst getMaster] findMTerm D]} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Cells of one flavour are tried in order of falling slack. A swap stands if
+# the slack through the cell stays at the margin or above, and is taken
+# back otherwise.
+proc flavour_pass {from to margin} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch] || [on_clock_network $inst] ||
+            [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        if {![string match *_ASAP7_75t_$from [$master getName]]} {
+            continue
+        }
+        set twin [flavour_twin $master $to]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack >= $margin} {
+            lappend candidates [list $slack $inst $master $twin]
+        }
+    }
+
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack inst master twin
+        $inst swapMaster $twin
+        if {[cell_slack $inst] < $margin} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+    puts [format "Recovery %s to %s: %d of %d cells with %s ps in hand swapped" \
+        $from $to $swapped [llength $candidates] $margin]
+}
+
+foreach {from to} {SL L L R} {
+    flavour_pass $from $to $::env(RECOVER_SETUP_MARGIN)
+    report_pass "after $from to $to"
+}
+
+# Slower cells only delay the early paths through them, but the smaller
+# input loads can speed up a neighbour. Hold is repaired again if it fell
+# below zero, with new routes for the added cells.
+if {[worst_slack -min] < 0} {
+    remove_fillers
     global_route -start_incremental
-    repair_timing -recover_power $::env(RECOVER_PERCENT) -setup_margin $::env(RECOVER_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(RECOVER_HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/recover_${pass}_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/recover_hold_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     extract_all
-    report_pass "pass $pass"
-
-    if {[worst_slack -min] < 0} {
-        global_route -start_incremental
-        repair_timing -hold -hold_margin $::env(RECOVER_HOLD_MARGIN)
-        detailed_placement
-        global_route -end_incremental
-        detailed_route -output_drc $::env(REPORTS_DIR)/recover_${pass}_hold_drc.rpt -verbose 1
-        extract_all
-        report_pass "pass $pass hold"
-    }
+    report_pass "after hold repair"
 }
 endpoint_histogram after
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+# A swap stands only where the margin holds, so worst setup may not fall
+# below the lesser of the margin and its value before recovery.
+set setup_floor [expr {min($setup_before, $::env(RECOVER_SETUP_MARGIN)) - 1.0}]
+if {[worst_slack -max] < $setup_floor || [worst_slack -min] < 0} {
+    error [format "Recovery left setup at %.1f ps (floor %.1f ps) and hold at %.1f ps" \
+        [worst_slack -max] $setup_floor [worst_slack -min]]
+}
+
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -215,7 +215,10 @@ puts $order "# dfdiv scan chains in shift order, written by scan_restitch.tcl"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
     puts $order ""
-    puts $order "chain $chain flops [llength $flops] inverting"
+    # Every flop passes its data on inverted, so a chain of odd length
+    # inverts from scan_in to scan_out.
+    set polarity [expr {[llength $flops] % 2 ? "inverting" : "non-inverting"}]
+    puts $order "chain $chain flops [llength $flops] $polarity"
     puts $order "scan_in\[$chain\]"
 
     set previous [[[port_buffer "scan_in\[$chain\]"] findITerm Y] getNet]

@@ -30,3 +30,24 @@ foreach pair [scan_flops] {
 }
 
 puts "Scan swap: $swapped flops replaced by SDFH"
+
+# ----------------------------------------------------------------------------
+# Test enable of inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift every gate must pass the clock, so each takes scan_en instead.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $enable_net} {
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        incr joined
+    }
+}
+
+puts "Scan swap: $joined clock gates take scan_en as test enable"
