@@ -34,7 +34,10 @@ design, given the proof traces and the Interface, before its RTL was written.
 R5-4 comes from a proof on its RTL. R6-1 to R6-11 come from a reading of the
 release 1.3 proposal, given the traced short-reset failures, the RTL of
 release 1.2, the Interface and the constraints, before its RTL was written;
-two of its questions were settled in a scratch simulation. The table below
+two of its questions were settled in a scratch simulation. R7-1 to R7-11 come
+from a reading of the release 1.4 power plan (Specification, section Release
+1.4 change), its breakdown and the lever scripts, before the release's
+layout ran. The table below
 gives each finding with its severity, its fix or the reason for none, and the
 test or run that covers it.
 
@@ -428,6 +431,92 @@ test or run that covers it.
      - The ECO goals were derived from the patch's own netlist difference,
        36 rewired inputs.
      - Sign-off checks goals and frozen, ``make patch2-equiv``.
+   * - R7-1
+     - high
+     - No run showed that equivalence accepts the inferred clock gates in
+       place of the enable multiplexers; the checks had met only the gates
+       that the RTL instantiates.
+     - The synthesized netlist with 140 inferred gates was proved equal to
+       the RTL before any layout ran (``make equiv-synth``, exit 0).
+     - ``make equiv`` on the final netlist, sign-off checks rtl and equiv.
+   * - R7-2
+     - high
+     - An inferred gate's clock pin sits up to 196 ps ahead of its
+       registers in the tree, which synthesis does not see, so the enable
+       paths lose that time and setup repair pays for it.
+     - None in synthesis. Setup repair after the tree closes the enable
+       paths, and the setup-repair buffers are counted against release
+       1.3's.
+     - Sign-off check slack (gating checks included), the breakdown's
+       setup-repair class.
+   * - R7-3
+     - medium
+     - The tree's insertion and skew with 140 more gates are unchecked; a
+       trial layout read 72 ps between registers with derates.
+     - A trial layout missed the built window (``reg_clk`` 379.5 ps at SS,
+       ``clk`` up to 378.7 ps at a 50 ps pin slew), so the first ``clk``
+       trunk stage became SLVT and the ``reg_clk`` trunk lost one stage.
+     - ``make check-clocks``, sign-off check clocks.
+   * - R7-4
+     - medium
+     - The worst-setup target equalled the +10 ps floor, while the trial
+       entered recovery at +16.7 ps and sign-off extraction has read up to
+       8 ps worse than the flow's.
+     - Target set to +12 ps. Recovery fails if worst setup falls below the
+       lesser of its start and its 20 ps margin.
+     - Sign-off check slack at SS.
+   * - R7-5
+     - medium
+     - A swap is judged at the swapped cell only; its smaller input load
+       speeds sibling paths (hold), register swaps change leaf loads, and
+       the greedy order packs endpoints towards the margin.
+     - Slower flavours only lower input loads, so setup elsewhere cannot
+       fall. Recovery fails on any hold below zero after its own repair,
+       and the histogram at SS is reported before and after.
+     - Sign-off check slack at SS and FF in both modes, ``make
+       check-clocks``.
+   * - R7-6
+     - low
+     - The recovery also swapped fill, decap and tap cells, which skewed
+       its counts.
+     - Physical cells are left out of the swap.
+     - Recovery log of the release run.
+   * - R7-7
+     - medium
+     - The levers sum to 1.39 mW, not the 1.5 mW that the 11.3 mW target
+       implied; the gates' own draw may be 0.2 to 0.4 mW; the enable duty
+       was taken from output toggles.
+     - Target set to 11.4 mW, with the gates' draw stated.
+     - Power breakdown of release 1.4, class clock gates.
+   * - R7-8
+     - low
+     - Setup-repair buffers and the SLVT share after repair are left
+       unbounded by a lever.
+     - Setup-repair buffers held to release 1.3's count as a target, and
+       the SLVT share reported at each stage.
+     - Power breakdown of release 1.4, recovery log.
+   * - R7-9
+     - medium
+     - The chain file marked every chain inverting, while a chain of even
+       length does not invert end to end.
+     - Polarity written from each chain's length.
+     - ``make scan-sim`` on the final netlist.
+   * - R7-10
+     - medium
+     - An inferred gate before reset registers must open in reset, and an
+       unknown enable gives an unknown clock in a four-state run.
+     - The enables come from the RTL's load conditions, in which the
+       synchronous reset loads the registers, so the reset is in every
+       enable.
+     - ``make xcheck`` on the final netlist, sign-off check gatesim.
+   * - R7-11
+     - low
+     - The reason for the gate exceptions named the register bank a
+       ``reg_clk`` block; the edge of ``scan_en`` to the gates' test
+       enables is not timed.
+     - Reason corrected. ``scan_en`` is held by case analysis in both
+       modes and shift runs at 10 ns.
+     - Not covered by a run.
 
 ==============================
 Coverage on the final layout

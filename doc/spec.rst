@@ -829,13 +829,18 @@ Targets
 =======
 
 The targets below are derived from the levers, and the floors are the
-release's requirements. All power figures are at TT over the workload
-window of the sign-off run, measured as for release 1.3.
+release's requirements. The levers sum to 1.39 mW, which sets the target
+for standard-cell power. The gates' own draw may reach 0.4 mW, at the
+3.0 uW that each of release 1.3's gates draws, which would leave the
+target 0.2 mW short but still under the floor. Recovery keeps 20 ps of
+setup slack at SS, and sign-off extraction has read up to 8 ps worse than
+the flow's, which gives the setup target. All power figures are at TT over
+the workload window of the sign-off run, measured as for release 1.3.
 
 =================================  ==============  ===========  ==============
 Figure                             Release 1.3     Floor        Target
 =================================  ==============  ===========  ==============
-Standard-cell power                12.799 mW       11.519 mW    11.3 mW
+Standard-cell power                12.799 mW       11.519 mW    11.4 mW
 Register clock pins                4.670 mW        -            3.5 mW
 Standard-cell leakage at SS        1.391 mW        -            1.0 mW
 Hold buffers on scan links         1,671           835          300
@@ -843,7 +848,7 @@ Longest scan chain                 637 flops       637          637
 SLVT share of final cells          31.5 %          25 %         20 %
 Standard-cell area                 9,451.4 um2     < 9,451.4    9,300 um2
 Setup-repair buffers               3,947           -            3,947
-Worst setup at SS                  +19.0 ps        +10 ps       +10 ps
+Worst setup at SS                  +19.0 ps        +10 ps       +12 ps
 =================================  ==============  ===========  ==============
 
 Scan-link hold buffers are counted as chains of hold buffers that end at a
