@@ -40,7 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco recover coupling final signoff check-floorplan check-cells check-clocks \
+.PHONY: all synth floorplan place cts route eco recover coupling final signoff picture check-floorplan check-cells check-clocks \
         report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
@@ -256,7 +256,7 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # A whole sign-off run takes about 36 GB, so a second one is refused while
 # another is under way on the machine. Earlier releases rebuild by checkout
 # of their own commits.
-signoff: final check-floorplan check-cells check-clocks equiv
+signoff: final check-floorplan check-cells check-clocks check-abstract equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
@@ -304,6 +304,11 @@ report-clock-trace: $(FINAL_DIR)/dfdiv_final.def
 # Cells that the layout added to the synthesized netlist, by class
 report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
 	python3 scripts/cell_classes.py $^
+
+# The final layout with its cells coloured by unit, as committed in
+# doc/figures
+picture: $(FINAL_DIR)/dfdiv_final.def
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=doc/figures/layout_release14.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) \
