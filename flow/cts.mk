@@ -26,14 +26,19 @@ export CLOCK_SDC              = $(PROJECT_DIR)/constraints/dfdiv_func.sdc
 # which drives the tree, is a BUFx24. The reg_clk stages stand apart for the
 # same reason. Both trunks set the insertion delay near the middle of its
 # window. The clock gates for enable registers made the register tree about
-# 12 ps deeper and reg_clk's tree about 30 ps, so the first clk stage is
-# SLVT and reg_clk has one stage fewer.
+# 12 ps deeper, so the first clk stage is SLVT. reg_clk's trunk is one stage
+# shorter, and the tree stage adds stages behind it as reg_clk's tree needs.
 export CLOCK_TREE_CELL        = BUFx12_ASAP7_75t_R
 export CLK_ROOT_CELL          = BUFx3_ASAP7_75t_SL
 export CLK_TRUNK_CELLS        = BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export REG_CLK_ROOT_CELL      = BUFx3_ASAP7_75t_SL
 export REG_CLK_TRUNK_CELLS    = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export REG_CLK_TRUNK_PITCH    = 13.0
+
+# Stages added behind the reg_clk trunk, at most, until reg_clk's mean
+# arrival lies within the tolerance (ps) below clk's
+export REG_CLK_TUNE_STAGES    = 6
+export REG_CLK_TUNE_TOLERANCE = 10
 
 # ----------------------------------------------------------------------------
 # SRAM clock gates

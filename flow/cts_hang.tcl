@@ -340,3 +340,55 @@ foreach clock {clk reg_clk} {
     }
 }
 puts "Hang: $moved port registers lay over $hang_tolerance ps from the mean"
+
+# ----------------------------------------------------------------------------
+# reg_clk latency
+# ----------------------------------------------------------------------------
+
+# Over trial layouts with one trunk, the tree builder's reg_clk tree came
+# out anywhere from 305 to 401 ps, as the register port's flops were placed.
+# Stages are therefore added behind the trunk, each like its last, until the
+# mean arrival at reg_clk's registers lies within the tolerance below that
+# of clk at the slow corner.
+proc clock_mean {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]} {
+            continue
+        }
+        set time [rise_arrival $pin $corner]
+        if {$time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+set tune_cell   [lindex $::env(REG_CLK_TRUNK_CELLS) end]
+set tune_target [expr {[clock_mean clk slow] - $::env(REG_CLK_TUNE_TOLERANCE)}]
+set tune_stage  [llength $::env(REG_CLK_TRUNK_CELLS)]
+set tune_start  [clock_mean reg_clk slow]
+set tune_mean   $tune_start
+set tune_net    $reg_trunk_net
+set tune_added  0
+while {$tune_mean < $tune_target && $tune_added < $::env(REG_CLK_TUNE_STAGES)} {
+    # The trunk's last buffer is freed from dont_touch while the next stage
+    # goes in behind it.
+    set last   [[net_driver $tune_net] getInst]
+    lassign [$last getLocation] x y
+    set point  [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $::env(REG_CLK_TRUNK_PITCH)}]]
+    unset_dont_touch [get_cells [$last getName]]
+    set buffer [insert_buffer -net [$tune_net getName] -buffer_cell $tune_cell -location $point \
+                    -buffer_name reg_clk_trunk_$tune_stage -net_name reg_clk_trunk_$tune_stage]
+    set inst   [$block findInst [get_full_name $buffer]]
+    set tune_net [[$inst findITerm Y] getNet]
+    set_dont_touch [get_cells [list [$last getName] [get_full_name $buffer]]]
+    estimate_parasitics -placement
+    set tune_mean [clock_mean reg_clk slow]
+    incr tune_stage
+    incr tune_added
+}
+puts [format "reg_clk trunk: %d stages added, mean %.1f -> %.1f ps at slow, clk mean %.1f ps" \
+          $tune_added $tune_start $tune_mean [expr {$tune_target + $::env(REG_CLK_TUNE_TOLERANCE)}]]

@@ -92,7 +92,7 @@ set reg_points {}
 for {set stage 0} {$stage < [llength $::env(REG_CLK_TRUNK_CELLS)]} {incr stage} {
     lappend reg_points [list $reg_x [expr {$core_bottom + $::env(REG_CLK_TRUNK_PITCH) * ($stage + 1)}]]
 }
-build_trunk reg_clk $::env(REG_CLK_TRUNK_CELLS) $reg_points
+set reg_trunk_net [build_trunk reg_clk $::env(REG_CLK_TRUNK_CELLS) $reg_points]
 
 # ----------------------------------------------------------------------------
 # Register trees
