@@ -118,3 +118,23 @@ reason = "scan flops are swapped in and stitched in the layout"
 workload = "+test=workload +reg_period_ns=10"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Release 1.4 floors
+# ----------------------------------------------------------------------------
+
+# Floors of the Specification, section Release 1.4 change: standard-cell
+# power 10 % below release 1.3's 12.799 mW, standard-cell area below its
+# 9,451.4 um2, and worst setup at SS of at least +10 ps.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 11.519
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 9451.3
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
