@@ -527,8 +527,9 @@ the final layout and its result. For DR-1 to R2-2 that is the layout of
 commit ``e3a549c`` and whole run 5, which gave SIGNOFF PASS, for R3-1 to
 R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
 first patched layout of release 1.2 and whole run 8, for R5-1 to R5-4 the
-patched layout of the flush tag and whole run 9, and for R6-1 to R6-11 the
-layout of release 1.3 and whole run 10. Bench runs are named by their
+patched layout of the flush tag and whole run 9, for R6-1 to R6-11 the
+layout of release 1.3 and whole run 10, and for R7-1 to R7-11 the layout of
+release 1.4 (layout run 21) and whole run 11. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 
@@ -679,3 +680,45 @@ gate-level check on the synthesized and final netlists of run 5.
      - Sign-off checks goals and frozen of run 10, ``make patch2-equiv``
      - pass; 133 cells added of 193, 81 removed of 81, 329 nets rerouted of
        414; both links exit 0
+   * - R7-1
+     - ``make equiv-synth`` on the synthesized netlist before layout; ``make
+       equiv`` on the final netlist; sign-off checks rtl and equiv of run 11
+     - exit 0, exit 0; rtl 6 of 6 and equiv 6 of 6 passed
+   * - R7-2
+     - Sign-off check slack of run 11 (gating checks included); cell classes
+       of the final layout
+     - pass, 42 of 42; worst setup +18.9 ps at SS; 3,812 setup-repair buffers and 1,218 gates, against 3,947
+       and 701 in release 1.3
+   * - R7-3
+     - ``make check-clocks`` and check-insertion on the final layout, sign-off
+       check clocks of run 11
+     - pass; ``clk`` 306.7 to 356.9 ps and ``reg_clk`` 317.6 to 340.4 ps over
+       pin slews of 10 to 50 ps; skew 27.8 ps (SS), 20.0 ps (FF); sign-off clocks 16 of 16 passed, skew 18.1 ps
+   * - R7-4
+     - Sign-off check slack and goal ``setup_slack_func_SS_ns`` of run 11
+     - +18.9 ps at SS against the +12 ps target; goal passed
+   * - R7-5
+     - Recovery log, sign-off check slack of run 11, slack histogram at SS
+     - setup 21.8 to 19.1 ps and hold 11.4 to 13.3 ps over the stage;
+       endpoints within 50 ps 415 in release 1.3, 1,772 in release 1.4
+   * - R7-6
+     - Recovery log of run 21
+     - 12,350 of 18,595 SLVT cells and 11,766 of 33,636 LVT cells swapped,
+       physical cells left out
+   * - R7-7
+     - ``make report-power`` on release 1.4
+     - standard cells 9.522 mW against the 11.4 mW target; the 163 clock gates draw 0.272 mW, and the register clock pins 1.859 mW
+   * - R7-8
+     - Recovery log and cell classes of run 21
+     - SLVT 9.8 % at synthesis, 24.2 % after placement, 27.3 % before
+       recovery, 9.3 % final; setup-repair buffers as R7-2
+   * - R7-9
+     - ``make scan-sim`` on the final netlist, chain file of the views
+     - pass, 12 chains; chains 3, 7 and 10 (636 flops) marked
+       non-inverting
+   * - R7-10
+     - ``make xcheck`` on the final netlist, sign-off check gatesim of run 11
+     - pass; gatesim 16 of 16 passed
+   * - R7-11
+     - None
+     - not covered

@@ -24,12 +24,15 @@ register file and the result bus, in the same orientation in all cores (R0,
 unmirrored). The issue pins face the register file on the west edge, and the
 result pins face the result bus on the east edge. The macro is delivered as
 GDS, a LEF abstract, Liberty models at the SS, TT and FF corners, the final
-netlist, SPEF and the SDC of each mode, all built by ``make views`` from the
-final layout. The Liberty arcs match routed flat timing within 1.54 ps at each
+netlist, SPEF, the SDC of each mode and the scan chain order
+(``dfdiv_scan_chains.txt``), all built by ``make views`` from the final
+layout. The Liberty arcs match routed flat timing within 1.54 ps at each
 corner (``runs/views.rst``).
 
 The outline is 102.06 um wide and 153.09 um tall (15,624 um2), set at 63 %
-utilization of the frozen netlist, with its origin at the south-west corner.
+utilization of release 1.1's netlist and kept since, with its origin at the
+south-west corner. Outline, pins, pin order and supply pins of release 1.4
+equal release 1.3's (``make check-abstract``).
 Signals inside the macro use M1 to M7, and the abstract blocks M1 to M7 over
 the whole outline. M8 and M9 carry the power grid, and the supply pins VDD and
 VSS are its nine M9 straps each.
@@ -92,31 +95,31 @@ that it delivers.
 The models give each clock pin the earliest and the latest arrival at the
 registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``),
 without derates, the earliest at its early and the latest at its late
-arrival. The table below gives the rising values of the views of release 1.1
-(final layout of commit ``0bb4b5a``), read by ``make check-insertion``.
+arrival. The table below gives the rising values of the views of release 1.4
+(layout run 21), read by ``make check-insertion``.
 
 =========  ==========  ================  ================  ================
 Clock      Pin slew    SS, ps            TT, ps            FF, ps
 =========  ==========  ================  ================  ================
-clk        10 ps       327.1 to 355.2    232.6 to 251.7    175.7 to 193.7
-clk        40 ps       332.8 to 360.8    236.8 to 255.8    179.0 to 196.9
-clk        50 ps       333.8 to 361.8    237.5 to 256.6    179.6 to 197.5
-reg_clk    10 ps       335.9 to 350.1    235.3 to 245.8    177.3 to 185.7
-reg_clk    40 ps       341.5 to 355.7    239.5 to 250.0    180.6 to 189.0
-reg_clk    50 ps       342.6 to 356.8    240.2 to 250.7    181.2 to 189.6
+clk        10 ps       306.7 to 350.7    221.0 to 253.5    169.8 to 197.2
+clk        40 ps       312.1 to 356.1    225.0 to 257.5    172.9 to 200.3
+clk        50 ps       313.1 to 357.0    225.7 to 258.2    173.4 to 200.9
+reg_clk    10 ps       317.6 to 333.8    219.7 to 233.9    164.0 to 177.3
+reg_clk    40 ps       323.3 to 339.4    223.9 to 238.1    167.3 to 180.6
+reg_clk    50 ps       324.3 to 340.5    224.6 to 238.8    167.9 to 181.1
 =========  ==========  ================  ================  ================
 
 The falling paths come later, because the RVT buffers of the trees fall
-slower than they rise: at SS and 50 ps ``clk`` falls at 355.2 ps to 394.6 ps
-and ``reg_clk`` at 380.8 ps to 394.0 ps. They matter only for the pulse-width
+slower than they rise: at SS and 50 ps ``clk`` falls at 335.4 ps to 380.4 ps
+and ``reg_clk`` at 343.5 ps to 359.3 ps. They matter only for the pulse-width
 checks, which the models carry.
 
 The project's clock check (``make check-clocks``) judges the same layout in
-OpenROAD at 10, 30 and 50 ps and finds ``clk`` at 327.1 ps to 361.8 ps and
-``reg_clk`` at 335.8 ps to 356.8 ps. With the SDC's BUFx8 driving cell and
-midpoints of derated early and late arrival it gives a skew of 12.7 ps at SS
-and 10.7 ps at FF for ``clk`` and 4.2 ps and 4.0 ps for ``reg_clk``, and the
-port registers lie within 6.7 ps of the mean arrival.
+OpenROAD at 10, 30 and 50 ps and finds ``clk`` at 306.7 ps to 356.9 ps and
+``reg_clk`` at 317.6 ps to 340.4 ps. With the SDC's BUFx8 driving cell and
+midpoints of derated early and late arrival it gives a skew of 27.8 ps at SS
+and 20.0 ps at FF for ``clk`` and 6.9 ps and 8.7 ps for ``reg_clk``, and the
+port registers lie within 5.0 ps of the mean arrival.
 
 ==============
 Port budgets
@@ -141,16 +144,31 @@ All ports in scan shift                in and     10 ns      4 ns            +5.
 =====================================  =========  =========  ==============  ============
 
 (a) Every input path meets its budget, and the worst setup slack of the mode
-(+19.2 ps) lies inside the macro. At FF the models give the issue inputs a
-setup time of about -95 ps and a hold time of about 140 ps at the pin, against
-an insertion delay of about 190 ps, because 801 hold buffers sit behind the
-input ports to meet a minimum input delay of 0 ps.
+(+18.9 ps) lies inside the macro. At FF the models give the issue inputs
+hold times of over 100 ps at the pin (128.3 ps at ``issue_operand_b[121]``),
+against an insertion delay of about 180 ps, because 950 hold buffers sit
+behind the input ports to meet a minimum input delay of 0 ps.
 
 Each issue and ``kill`` input goes straight into a register at the west edge,
 and each result output comes straight from a register at its edge.
 ``issue_ready`` comes from its register through the gate of the core's reset
 span. The resets are asynchronous and have no budget. In functional use
 ``scan_en``, ``test_mode`` and ``scan_in`` must be tied to 0.
+
+=============
+Scan chains
+=============
+
+The macro has twelve scan chains. Chains 0 to 10 hold the 6,988 scan flops
+of ``clk`` (635 or 636 each) and chain 11 the 73 of ``reg_clk``. Each chain
+runs from ``scan_in[n]`` to ``scan_out[n]`` through the flops of a few
+neighbouring clock leaves, so that a shift crosses between leaves rarely.
+The flops pass their data on inverted, so a chain of odd length inverts
+from input to output. The order is delivered in ``dfdiv_scan_chains.txt``,
+in which each chain starts with a line such as ``chain 3 flops 636
+non-inverting``, followed by its scan input, its flops in shift order and
+its scan output. Every clock gate passes the clock while ``scan_en`` is
+high.
 
 ===========================
 Reset and enable sequence
@@ -209,8 +227,8 @@ or while the unit is idle, has no effect.
 Measured figures
 ===================
 
-The figures below were measured on the final layout of release 1.1 (commit
-``0bb4b5a``) in whole sign-off run 7 (``runs/clock_slew.rst``) and, for the
+The figures below were measured on the final layout of release 1.4 (layout
+run 21) in whole sign-off run 11 (``runs/release14.rst``) and, for the
 clocks, by ``make check-clocks``, unless the row names another source.
 
 ============================================  ====================  ======================
@@ -218,20 +236,22 @@ Figure                                        Target                Measured
 ============================================  ====================  ======================
 Die outline                                   15,625 um2 at most    102.06 um x 153.09 um
                                                                     (15,624 um2)
-Synthesized standard cells                    130,000 at most       65,318
-Utilization entering placement                63 %                  63.25 %
-``clk`` insertion, SS, slew 10 to 50 ps       300 ps to 380 ps      327.1 ps to 361.8 ps
-``clk`` skew, slow and fast corners           60 ps at most         12.7 ps and 10.7 ps
-``reg_clk`` insertion, SS, slew 10 to 50 ps   300 ps to 380 ps      335.8 ps to 356.8 ps
-``reg_clk`` skew, slow and fast corners       60 ps at most         4.2 ps and 4.0 ps
-Port registers from the mean arrival          30 ps at most         6.7 ps (``clk``, slow)
-Setup slack, mode func, slow corner           0 ps or more          +19.2 ps
-Hold slack, every mode and corner             0 ps or more          +10.3 ps (FF)
-Static IR drop                                2 % per rail          VDD 1.27 %, VSS 1.00 %
-Power, workload run at TT                     reported              32.36 mW (estimate)
+Synthesized standard cells                    130,000 at most       62,791
+Utilization entering placement                63 % at most          61.92 %
+                                              (outline held)
+``clk`` insertion, SS, slew 10 to 50 ps       300 ps to 380 ps      306.7 ps to 356.9 ps
+``clk`` skew, slow and fast corners           60 ps at most         27.8 ps and 20.0 ps
+``reg_clk`` insertion, SS, slew 10 to 50 ps   300 ps to 380 ps      317.6 ps to 340.4 ps
+``reg_clk`` skew, slow and fast corners       60 ps at most         6.9 ps and 8.7 ps
+Port registers from the mean arrival          30 ps at most         5.0 ps (``clk``, slow)
+Setup slack, mode func, slow corner           +10 ps or more        +18.9 ps
+Hold slack, every mode and corner             0 ps or more          +12.7 ps (FF)
+Static IR drop                                2 % per rail          1.27 % worst rail
+Power, workload run at TT                     reported              29.11 mW (estimate),
+                                                                    9.52 mW standard cells
 Decimal128 divide latency                     90 cycles at most     70 cycles
 Square-root latency, decimal128               reported              99 cycles
-Liberty arcs against routed flat timing       10 ps at most         1.54 ps worst (FF)
+Liberty arcs against routed flat timing       10 ps at most         1.10 ps worst (SS)
 Matched pin pairs                             one track at most     128 of 128, 0.000 um
 ============================================  ====================  ======================
 

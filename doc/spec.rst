@@ -486,8 +486,14 @@ along the SRAM row, and each half of the row has a spine buffer that drives
 its six gates. A feed buffer next to a tree buffer drives each spine, from the
 tree net that brings those SRAMs nearest the mean arrival of the registers.
 ``reg_clk`` enters on the south edge and drives a small tree in the south
-strip, behind its own SLVT root and four buffers 13 um apart that bring it into
-the same window.
+strip, behind its own SLVT root and a trunk of buffers 13 um apart that brings
+it into the same window. From release 1.4 the first ``clk`` stage is an SLVT
+BUFx3, and the ``reg_clk`` trunk starts with three BUFx2. The tree stage
+then adds BUFx2 stages behind it until the mean arrival of ``reg_clk`` lies
+within 10 ps below that of ``clk`` at the slow corner, because the builder's
+``reg_clk`` tree varied by 96 ps over trial layouts of one trunk. Release
+1.4 also gates 2,151 register bits behind 140 clock gates that synthesis
+infers from their enables, placed with their groups like the RTL's gates.
 
 The clock trees must meet the targets below.
 

@@ -162,3 +162,161 @@ of equal length for ``clk`` and one for ``reg_clk``. Only SI pins and the
 scan output buffers' inputs move. It writes the chain order that the views
 hand off (``dfdiv_scan_chains.txt``), and ``make scan-sim`` takes the chain
 lengths from that stage's log.
+
+5 Trial layouts
+===============
+
+Four trial layouts led to the release layout. Each ran the whole flow at
+eight threads from the stage that changed; their figures are the flow's own
+after the stage named, and the sign-off command's where it was run with
+``--only``.
+
+====  ===============================  =======================================================
+Run   Change                           Outcome
+====  ===============================  =======================================================
+A     leakage price 15 % only          SLVT 11.1 % at synthesis, 26.5 % after routing; the
+                                       timing repair's power recovery changed no cell
+B     clock gates, chains stitched     SLVT 23.4 % before recovery, 9.0 % after; sign-off
+      after the trees, own recovery    (``--only power,slack,clocks,electrical``): setup
+                                       +20.7 ps at SS, hold +12.5 ps at FF, power 29.287 mW,
+                                       standard cells 9.697 mW; own clock check failed:
+                                       ``reg_clk`` 378.1 to 383.0 ps at SS
+C     first ``clk`` trunk stage SLVT,  clock check passed (``clk`` 328.2 to 348.7 ps,
+      ``reg_clk`` trunk one stage      ``reg_clk`` 348.5 to 352.6 ps at SS); the abstract
+      shorter                          check failed: die 100.98 x 151.47 um
+D     outline fixed at release 1.3's   ``reg_clk`` tree at 304.9 to 311.9 ps at the tree
+                                       stage against ``clk``'s 339.9 to 362.3 ps; stopped
+                                       after routing
+====  ===============================  =======================================================
+
+The outline followed the netlist's area at 63 % (``flow/outline.tcl``). The
+gates took the enable multiplexers out, the area fell, and trials B and C
+came out on a die 1 % smaller in each direction. The abstract check caught
+it on trial C (349 differences, the outline, 171 pins and both supplies);
+``DIE_WIDTH`` now holds the outline. On that die the tree builder placed
+``reg_clk`` 40 ps earlier than ``clk``. Over trials A to D its ``reg_clk``
+tree came out between 305 and 401 ps at the tree stage with the same trunk,
+as the register port's flops moved, so the tree stage now adds trunk stages
+until ``reg_clk``'s mean meets ``clk``'s.
+
+6 Release layout and sign-off
+=============================
+
+Layout run 21 is the release layout: synthesis to the final layout at
+eight threads, with the outline held and ``reg_clk``'s trunk stages added
+as needed (one stage, 292.5 to 338.5 ps at the tree stage against
+``clk``'s mean of 331.8 ps). Recovery swapped 12,350 of 18,595 SLVT cells
+to LVT and 11,766 of 33,636 LVT cells to RVT, taking SLVT from 27.3 % to
+9.3 % of the cells, with setup at SS from +21.8 to +19.1 ps and hold at FF
+from +11.4 to +13.3 ps in the flow's timer. The coupling stage found 31
+nets ahead of asynchronous set and reset pins and flagged none. Global
+routing left four edges over the adjusted capacity, all with free tracks,
+and detailed routing ended with no violation.
+
+Whole run 11 (``signoff run signoff/dfdiv.toml -j 8 --record``) on this
+layout ended SIGNOFF PASS, 28 checks passed and 6 not applicable (frozen,
+antenna, rebuilt, levels, faults, record), with the three floor goals
+passing. The last lines of its log:
+
+::
+
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dfdiv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table compares release 1.4 with release 1.3 (whole run 10).
+
+====================================  ===============  ===============
+Figure                                Release 1.3      Release 1.4
+====================================  ===============  ===============
+Power at TT, workload                 32.389 mW        29.113 mW
+Standard-cell power                   12.799 mW        9.522 mW
+Workload energy                       323.1 nJ         290.4 nJ
+Worst setup, func SS                  +19.0 ps         +18.9 ps
+Worst hold, FF                        +8.8 ps          +12.7 ps
+Clock mean arrival at SS              341.8 ps         324.9 ps
+(``clk``)
+Clock skew, port skew                 13.4, 6.5 ps     18.1, 5.3 ps
+Clock slew                            31.2 ps          31.1 ps
+IR drop                               1.27 %           1.27 %
+Synthesized cells                     65,034           62,791
+Placed cells                          72,484           68,322
+Standard-cell area                    9,451.4 um2      9,167.9 um2
+Utilization                           68.1 %           66.2 %
+Wire length                           422,946 um       400,372 um
+Decimal128 divide                     70 cycles        70 cycles
+Lines, branches covered               99.61, 99.28 %   99.61, 99.28 %
+Mutants caught (all, control)         96.7, 90.0 %     96.7, 90.0 %
+Bench time                            51 s             64 s
+====================================  ===============  ===============
+
+The breakdown of the new layout (``runs/power_release14.txt``, made by
+``make report-power`` from whole run 11's files) adds up to the sign-off
+figure exactly. By class, in mW:
+
+====================================  ===========  ===========
+Class                                 Release 1.3  Release 1.4
+====================================  ===========  ===========
+Tree buffers, trunks, spines, feeds   2.577        2.372
+Clock gates                           0.070        0.272
+Register clock pins                   4.670        1.859
+Registers, rest                       0.912        0.900
+Combinational logic                   3.697        3.387
+Hold buffers                          0.054        0.013
+Setup repair buffers and logic        0.812        0.712
+Port buffers                          0.007        0.007
+Standard cells                        12.799       9.522
+Leakage at TT, SS, FF                 0.214,       0.095,
+                                      1.391,       0.686,
+                                      0.136        0.059
+====================================  ===========  ===========
+
+The floors and targets of the Specification, section Release 1.4 change:
+
+=================================  ===========  ============  ===========  ======
+Figure                             Release 1.3  Floor         Release 1.4  Target
+=================================  ===========  ============  ===========  ======
+Standard-cell power                12.799 mW    11.519 mW     9.522 mW     met
+Register clock pins                4.670 mW     -             1.859 mW     met
+Standard-cell leakage at SS        1.391 mW     -             0.686 mW     met
+Hold buffers on scan links         1,671        835           161          met
+Longest scan chain                 637 flops    637           636          met
+SLVT share of final cells          31.5 %       25 %          9.3 %        met
+Standard-cell area                 9,451.4 um2  < 9,451.4     9,167.9 um2  met
+Setup-repair buffers               3,947        -             3,812        met
+Worst setup at SS                  +19.0 ps     +10 ps        +18.9 ps     met
+=================================  ===========  ============  ===========  ======
+
+The gates draw 0.20 mW more than release 1.3's gates did, within the 0.2 to
+0.4 mW that the plan allowed, and the register clock pins fell by 2.81 mW,
+twice the 1.42 mW estimated. Over the workload window the register clock
+pins see 2,728 transitions a cycle, against 6,928 in release 1.3 (-61 %,
+against -60 % in power). The estimate took the average draw of a register,
+0.66 uW, but that average includes the 4,745 registers that were already
+behind the RTL's gates; a register on the free clock draws about 1.35 uW.
+
+7 Unchecked and open
+====================
+
+- The recovery stage swaps threshold flavours only; downsizing was not
+  added. It packs setup endpoints towards its margin: at SS, 1,772 of
+  14,800 endpoints lie within 50 ps of zero, against 415 of 14,724 in
+  release 1.3 (``scripts/slack_histogram.tcl`` on the sign-off run's SS
+  parasitics; worst 18.9 and 17.7 ps, 1 and 2 endpoints within 20 ps, none
+  within 10 ps).
+- A register's flavour swap changes its leaf's load, which took worst setup
+  from +21.8 to +19.1 ps during recovery, under the 20 ps that each swap
+  keeps at its own cell. The stage's floor (the lesser of its start and the
+  margin, less 1 ps) allowed it.
+- Hold buffers behind input ports rose from 800 to 950, and setup-repair
+  gates from 701 to 1,218; neither had a lever.
+- The ``reg_clk`` trunk's added stage overshot: ``reg_clk``'s mean lies
+  2.4 ps after ``clk``'s at sign-off, where the stage aimed at up to 10 ps
+  before it.
+- ``clk``'s earliest register lies 1.7 ps inside the built window at a
+  10 ps pin slew (306.7 ps against 305 ps).
+- The bench took 64 s in whole run 11, against 51 s in whole run 10, with
+  the same eight runs; the two runs shared the machine with other jobs.
+- ``.ci/run`` was not run on release 1.4 in a fresh clone before release;
+  the function checks that it runs (lock, design, bench, coverage,
+  mutants) passed on the rolled-up sources (``--only``, 5 passed).

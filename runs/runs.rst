@@ -19,6 +19,9 @@ the cell area with the SRAMs and taps, in um2. The records of each run are in
 are functional ECOs on the routed release 1.1 database with their slack from
 the ECO's own timer, in ``eco_regport.rst``, and that of run 16, the ECO on
 release 1.2 with the coupling stage's timer, in ``eco_short_reset.rst``.
+Runs 17 to 21 lay release 1.4 out from synthesis, and are recorded in
+``release14.rst``; their slack is that of the recovery stage or, for run
+21, of the coupling stage, after the last stage on the routed database.
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
@@ -61,9 +64,25 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
                                                                       1.2, 127 cells, and coupling
                                                                       stage, 6 buffers; whole run
                                                                       10
+17    recovery     +19.4    0      +11.9    n/a       n/a    n/a      release 1.4 trial A: leakage
+                                                                      price only, SLVT 26.5 %
+18    final        +17.1    0      +12.8    n/a       0      n/a      trial B: clock gates, chains
+                                                                      after the trees, recovery;
+                                                                      clock window missed
+19    final        +16.5    0      +12.1    0         0      n/a      trial C: trunks shortened;
+                                                                      outline shrunk with the
+                                                                      netlist
+20    route        n/a      n/a    n/a      n/a       n/a    n/a      trial D: outline held;
+                                                                      ``reg_clk`` 305 ps at the
+                                                                      tree, stopped
+21    final        +19.1    0      +13.3    4 edges   0      n/a      release 1.4: ``reg_clk``
+                                                                      trunk stages added as
+                                                                      needed; whole run 11
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
-Runs 2 and 3 stopped after the tree, without repair. Runs 8 and 9 are
+Run 21's four edges exceeded the global router's adjusted capacity, all
+with free tracks, and detailed routing ended clean. Runs 2 and 3 stopped
+after the tree, without repair. Runs 8 and 9 are
 recorded in ``signoff_first.rst``, run 10 in ``signoff_final.rst``, and runs
 11 and 12 in ``clock_slew.rst``. Setup and hold of runs 11 and 12 are those of
 the ECO stage on extracted parasitics, before its rounds. Run 4 gave its setup

@@ -1,20 +1,21 @@
 name,figure,value
 dfdiv,bench_div128_cycles,70
-dfdiv,bench_workload_end_ns,23551
-dfdiv,bench_workload_start_ns,13576
-dfdiv,cell_area_um2,9419.63
+dfdiv,bench_workload_end_ns,46614
+dfdiv,bench_workload_start_ns,36639
+dfdiv,cell_area_um2,9167.89
 dfdiv,core_area_um2,15077.9
 dfdiv,die_area_um2,15624.4
-dfdiv,excepted_endpoints,1204
+dfdiv,excepted_endpoints,1288
 dfdiv,exceptions,20
-dfdiv,hold_slack_ns,0.010266
+dfdiv,hold_slack_ns,0.01265
 dfdiv,max_delays_ns,10.851
 dfdiv,period_ns,0.851
-dfdiv,power_mw,32.3634
-dfdiv,setup_slack_ns,0.019246
-dfdiv,synth_cells,65318
-dfdiv,timed_endpoints,29294
-dfdiv,wire_length_um,408399
+dfdiv,power_mw,29.1127
+dfdiv,setup_slack_ns,0.018944
+dfdiv,standard_cell_power_mw,9.52223
+dfdiv,synth_cells,62791
+dfdiv,timed_endpoints,29578
+dfdiv,wire_length_um,400372
 dfdiv-eco,bench_div128_cycles,70
 dfdiv-eco,bench_workload_end_ns,23564
 dfdiv-eco,bench_workload_start_ns,13590
