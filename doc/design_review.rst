@@ -529,7 +529,8 @@ R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
 first patched layout of release 1.2 and whole run 8, for R5-1 to R5-4 the
 patched layout of the flush tag and whole run 9, for R6-1 to R6-11 the
 layout of release 1.3 and whole run 10, and for R7-1 to R7-11 the layout of
-release 1.4 (layout run 21) and whole run 11. Bench runs are named by their
+release 1.4 (layout run 21) and whole run 11. The patch targets named for R4-1
+to R6-11 exist at the commits of releases 1.2 and 1.3. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
 

@@ -8,11 +8,17 @@ Releases and their sign-off from a fresh clone
 ==============================================
 
 Each release is a commit. ``git checkout COMMIT && make signoff`` rebuilds it
-from an empty build folder and signs it off. The table below lists them.
+from an empty build folder and signs it off. The table below lists them. From
+release 1.4 on, the lock holds release 1.3's testbench as release 1.3 builds
+it, so at the commits of releases 1.0 to 1.3 the lock check fails on
+``tb/dfdiv_tb.sv``; their layouts rebuild by checkout as before.
 
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
+1.4      ``2a8ee2d``  release 1.3's function from the rolled-up       SIGNOFF PASS, 29 passed, 5 not
+                      sources, laid out again behind release 1.3's    applicable
+                      abstract at 25.6 % less standard-cell power
 1.3      ``c1cb945``  issue and register handshake outputs held low   SIGNOFF PASS, 30 passed, 4 not
                       over the whole reset span, and coupling at      applicable
                       set and reset pins cured, as an ECO on
@@ -26,10 +32,31 @@ Release  Commit       Change                                          Fresh-clon
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
-1.1 Run
+Release 1.4 is commit ``2a8ee2d``. Its ``make signoff`` synthesizes the
+rolled-up sources, runs every layout stage to the final layout (with the
+recovery and coupling stages), the floorplan, cell, clock and abstract
+checks and the equivalence of the routed netlist, and then the whole
+sign-off of ``signoff/dfdiv.toml``. In a fresh clone with an empty build
+folder it took 84 minutes at eight threads and ended SIGNOFF PASS, 29
+checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
+faults); the record check found all 19 figures within 2 % of whole run 11.
+Its final DEF and synthesized netlist are byte-identical to those of layout
+run 21, which whole run 11 signed off. ``.ci/run`` passed in full in another
+fresh clone of the same commit with no home folder set, at six threads, in
+89 minutes (six steps passed, none failed).
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dfdiv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2 Release 1.3
+=============
+
+2.1 Run
 -------
 
 Release 1.3 is commit ``c1cb945``. Its ``make signoff`` builds release 1.1
@@ -63,7 +90,7 @@ Its figures equal those of whole run 10: setup at SS +19.0 ps, hold at FF
 133, removed 81, moved and resized 0, nets rerouted 329. The bench check
 timed the eight runs at 59 s, with the test command running beside it.
 
-1.2 Own checks in the same run
+2.2 Own checks in the same run
 ------------------------------
 
 =========================  =================================================
@@ -87,10 +114,10 @@ full with an empty home folder (9 steps passed, 0 failed) in 52 minutes, at
 six threads on cores that the first clone did not use, while the first clone
 ran.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.2 is commit ``fdc7e07``. Its ``make signoff`` builds release 1.1,
@@ -122,7 +149,7 @@ Its figures equal those of whole run 9: setup at SS +19.4 ps, hold at FF
 +10.2 ps, 65,114 synthesized cells, power 32.38 mW, and the goals cells added
 663, removed 445, moved and resized 0, nets rerouted 1,756.
 
-2.2 Own checks in the same run
+3.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -151,7 +178,7 @@ for the patch (patch copy, register unit tests, the proofs on mutants 111,
 105 and 108-func and of the link state, and the overlapping-reset runs)
 passed with an empty home folder.
 
-2.3 Earlier build with the level flush
+3.3 Earlier build with the level flush
 --------------------------------------
 
 An earlier build of release 1.2, commit ``9183447``, carried a level flush
@@ -164,10 +191,10 @@ and patched DEFs were byte-identical to those of run 8, and its own checks,
 ``release12_first_signoff.txt``. It was replaced by the flush tag because its
 handshake was proved only for a ``reg_clk`` of two ``clk`` periods or more.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.1 is commit ``452c236``. The repository was cloned into a new
@@ -196,7 +223,7 @@ final DEF is byte-identical to that of run 7, its GDS has the same cells and
 shapes (``strmcmp``, exit 0), and its LEF abstract, netlist and three Liberty
 models are byte-identical to those built from the layout of run 7.
 
-3.2 Own checks in the same run
+4.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -218,10 +245,10 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Run
+5.1 Run
 -------
 
 Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
@@ -252,7 +279,7 @@ clone is byte-identical to that of run 5, its GDS has the same cells and
 shapes (``strmcmp``), and the LEF abstract and the three Liberty models are
 byte-identical to those built from the layout of run 5.
 
-4.2 Own checks in the same run
+5.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -276,7 +303,7 @@ branches (411 of 414). The mutants check caught 29 of 30 mutants and 17 of
 20 control mutants, with two further control mutants proved equivalent by the
 command.
 
-4.3 Liberty excerpts
+5.3 Liberty excerpts
 --------------------
 
 The models of the release 1.0 run were byte-identical to those built from

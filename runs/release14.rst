@@ -123,7 +123,7 @@ Priced 15 %                                 65,835  9,019.1  29 ps   11.1%
 Priced 40 %                                 67,441  9,227.2  32 ps   2.8%
 RVT and LVT only                            68,609  9,325.4  84 ps   0.0%
 15 %, gates for 8 bits up, no exception     60,616  8,506.2  951 ps  -
-15 %, gates for 8 bits up, port and bank    63,560  8,852.6  31 ps   -
+15 %, gates for 8 bits up, port and bank    63,560  8,852.6  31 ps   11.8%
 kept
 15 %, gates for 16 bits up, port and bank   62,803  8,754.0  29 ps   9.8%
 kept (release 1.4)
@@ -317,6 +317,16 @@ behind the RTL's gates; a register on the free clock draws about 1.35 uW.
   10 ps pin slew (306.7 ps against 305 ps).
 - The bench took 64 s in whole run 11, against 51 s in whole run 10, with
   the same eight runs; the two runs shared the machine with other jobs.
-- ``.ci/run`` was not run on release 1.4 in a fresh clone before release;
-  the function checks that it runs (lock, design, bench, coverage,
-  mutants) passed on the rolled-up sources (``--only``, 5 passed).
+
+8 Fresh clone
+=============
+
+``make signoff`` in a fresh clone of the release commit ``2a8ee2d``, with
+an empty build folder, took 84 minutes at eight threads and ended SIGNOFF
+PASS, 29 checks passed (the record check found all 19 figures within 2 %
+of whole run 11) and 5 not applicable. Its final DEF and synthesized
+netlist are byte-identical to layout run 21's. ``.ci/run`` passed in full
+in another fresh clone of that commit, with no home folder set, at six
+threads, in 89 minutes: model and unit tests, the multiplier test, the
+function checks, the mutant proofs, the reset-overlap runs and the flow
+with its checks.

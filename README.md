@@ -38,7 +38,7 @@ as the record of releases 1.2 and 1.3.
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
-| 1.4 | this commit | release 1.3's function from the rolled-up sources, laid out again behind release 1.3's abstract: clock gates for enable registers, threshold recovery, scan chains stitched along the clock leaves; standard-cell power 25.6% lower | not yet run |
+| 1.4 | `2a8ee2d` | release 1.3's function from the rolled-up sources, laid out again behind release 1.3's abstract: clock gates for enable registers, threshold recovery, scan chains stitched along the clock leaves; standard-cell power 25.6% lower | SIGNOFF PASS, 29 checks passed (record 19 of 19 equal to run 11), 5 not applicable, in 84 minutes (`runs/release.rst`) |
 | 1.3 | `c1cb945` | issue and register handshake outputs held low over the whole reset span; coupling at asynchronous set and reset pins cured; as an ECO on release 1.2 | SIGNOFF PASS, 30 checks passed (record 18 of 18 equal to run 10), 4 not applicable (`runs/release.rst`); the lock check now fails there |
 | 1.2 | `fdc7e07` | register-port handshake re-linked by a toggled flush tag after either reset, as an ECO on release 1.1 | SIGNOFF PASS, 30 checks passed, 4 not applicable; the lock check now fails there |
 | 1.1 | `452c236` | clock trees re-centred over a clock slew of 10 to 50 ps at the pins | SIGNOFF PASS, 28 checks passed, 6 not applicable; the lock check now fails there |
@@ -47,7 +47,7 @@ as the record of releases 1.2 and 1.3.
 ## Targets and results
 
 The table below compares the specification's targets with release 1.4
-and release 1.3. Release 1.4's sign-off figures come
+(commit `2a8ee2d`) and release 1.3 (commit `c1cb945`). Release 1.4's sign-off figures come
 from whole run 11 (`runs/release14.rst`, section 6) on the layout of commit
 `67b9087`, which later commits leave unchanged; release 1.3's from whole run 10.
 
@@ -120,8 +120,9 @@ The floors of the release (Specification, section Release 1.4 change):
 ## Status
 
 Release 1.4 is signed off: whole run 11 of `signoff/dfdiv.toml` ended
-SIGNOFF PASS with its floors as goals. `make signoff` in a fresh clone of
-the release commit has not yet been run.
+SIGNOFF PASS with its floors as goals, and `make signoff` in a fresh clone of
+commit `2a8ee2d` rebuilt the same layout byte for byte (DEF and synthesized
+netlist) and ended SIGNOFF PASS, 29 checks passed.
 
 Closed in release 1.4:
 
@@ -206,8 +207,9 @@ its floorplan, cell and clock checks, the sign-off command's early run and
 its constraint, layout and slack checks, the hand-off views with their arc,
 pin, abstract and insertion checks, and the equivalence of the routed
 netlist with the RTL. `.ci/run` installs what it needs and calls this
-command; it passed in full in fresh clones of releases 1.2 and 1.3 and has
-not been run on release 1.4.
+command; it passed in full in a fresh clone of commit `2a8ee2d` (release
+1.4) with no home folder set, at six threads, in 89 minutes, as it had for
+releases 1.2 and 1.3.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `recover`, `coupling` and `final`; each reruns only when the content
