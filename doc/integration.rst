@@ -272,10 +272,10 @@ Not signed off or not checked
   ``USE SIGNAL``.
 - The Liberty models hold the functional mode only. The scan shift mode has
   no model.
-- Some of the tree builder's own BUFx12 and one SRAM feed buffer drive less
-  than the first load point of their delay tables (26 of 328 clock buffers,
-  the least at 23 % of it), so their delays are extrapolated by the timer and
-  in the models alike (``make report-clock-loads``).
-- The falling clock tree paths lie up to 394.6 ps at SS. No register or SRAM
+- Some of the tree builder's own BUFx12 drive less than the first load point
+  of their delay tables (44 of release 1.4's 349 clock buffers, the least at
+  15 % of it), so their delays are extrapolated by the timer and in the
+  models alike (``make report-clock-loads``).
+- The falling clock tree paths lie up to 380.4 ps at SS. No register or SRAM
   captures on the falling edge (section 3).
 - Scan capture is not simulated. Gate-level runs are at zero delay.

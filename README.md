@@ -178,8 +178,10 @@ Open:
 - The coupling check's formula and limit are not documented by the layout
   tool; the stage relies on its warning, at the slow and fast corners of the
   functional mode. The runt pulses of R6-3 and R6-4 rest on analysis.
-- The clock buffers loaded under their delay tables were not counted again
-  on release 1.4 (`make report-clock-loads`).
+- 44 of release 1.4's 349 clock buffers, the tree builder's BUFx12 among
+  them, drive less than the first load point of their delay tables (the
+  least at 15 % of it), so the timer and the models extrapolate their delays
+  (`make report-clock-loads`; 26 of 328 in release 1.3).
 - The models cover the functional mode only, and the LEF abstract carries no
   antenna values. Scan capture is not simulated, and gate-level runs are at
   zero delay.
