@@ -191,8 +191,9 @@ A reset of the core domain alone clears ENABLE and PARITY_ERRORS, drops the
 operation in flight and keeps the tables. Firmware then repeats step 5 only. A
 reset of the register domain alone does not disturb the core, and nothing
 needs to be repeated. Both ports keep their reset outcomes for any order of
-the two resets, any ``reg_clk`` period and any pulse of at least 0.5 ns, even
-one that no clock edge samples low (Interface, section Resets).
+the two resets, any ``reg_clk`` period of 10 ns or longer and any pulse of at
+least 0.5 ns, even one that no clock edge samples low (Interface, section
+Resets).
 
 ============
 Table load

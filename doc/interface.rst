@@ -45,7 +45,8 @@ Port                    Dir  Width  Clock    Function
 ``result_flags``        out  5      clk      exception flags, section 3
 ``result_tag``          out  6      clk      tag of the operation
 ``result_table_error``  out  1      clk      parity error on the seed read
-``reg_clk``             in   1               register-port clock, asynchronous to ``clk``
+``reg_clk``             in   1               register-port clock, asynchronous to ``clk``,
+                                             period 10 ns or longer, and it may stop
 ``reg_rst_n``           in   1      async    register-domain reset, active low
 ``reg_req``             in   1      reg_clk  access request
 ``reg_write``           in   1      reg_clk  1 write, 0 read
@@ -85,8 +86,8 @@ whatever makes ``issue_ready`` fall afterwards.
 
 One operation is in flight at a time. ``issue_ready`` is low in the cycle
 after a transfer and stays low until the operation has finished. It is high
-again at the earliest in the cycle after the one in which ``result_valid`` is
-high. A core that holds ``issue_valid`` high therefore cannot transfer a
+again in the cycle after the one in which ``result_valid`` is high, if ENABLE
+is 1. A core that holds ``issue_valid`` high therefore cannot transfer a
 second operation into a busy unit. ``issue_ready`` is also low while the core
 domain is in reset and while ``CONTROL.ENABLE`` is 0.
 
@@ -127,8 +128,8 @@ A kill sampled while the unit is idle has no effect and is not remembered. An
 operation transferred at the edge at which a kill is sampled is not killed.
 ``kill`` is a level. A kill that is still high at the next edge applies to the
 operation transferred at the edge before. After a kill that drops an
-operation, ``issue_ready`` returns high within 3 cycles of the edge at which
-the kill was sampled.
+operation, ``issue_ready`` is high again by cycle k + 3, where k is the edge at
+which the kill was sampled.
 
 =========
 Results
@@ -257,8 +258,8 @@ An access takes about ten ``reg_clk`` cycles, because the request and the
 acknowledge each pass two synchronizer stages. After a reset of either domain
 the port first re-links its two sides, and the first access is acknowledged
 within 30 ``clk`` cycles plus 16 ``reg_clk`` cycles of the later of the two
-domains leaving reset. No tighter bound is promised. A testbench waits for the
-longer of 100 ``reg_clk`` cycles and that bound before it reports a failure.
+domains leaving reset. Any other access is acknowledged within 100
+``reg_clk`` cycles of its request.
 
 Register map
 ============
@@ -281,7 +282,9 @@ are acknowledged. Writes to read-only registers are ignored. Unused bits read
      - CONTROL
      - RW
      - 0 (core)
-     - [0] ENABLE. The unit accepts operations while it is 1.
+     - [0] ENABLE. The unit accepts operations while it is 1. With the
+       unit idle, ``issue_ready`` is high before the write that sets it is
+       acknowledged.
    * - 0x0001
      - STATUS
      - RO
@@ -403,17 +406,23 @@ the slow corner with margin. The effect of each reset is given below.
      - A request made in the first cycle is performed and acknowledged
        once. The issue port is not affected.
    * - both
-     - As for each reset alone.
+     - An access in progress when ``reg_rst_n`` falls is not acknowledged.
+       If ``rst_n`` falls before the register domain's synchronous reset
+       takes effect, the access may also be performed after the core leaves
+       reset.
      - As for ``rst_n`` alone.
 
 In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
 while its pin is low. A pulse that no clock edge samples then resets no
 register and only holds ``issue_ready``, or ``reg_ack`` and ``reg_rdata``,
 low while the pin is low, and the reset pins change away from clock edges.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the ports work as in functional
+use, apart from the resets.
 
 Both ports keep these outcomes for any order, length and overlap of the two
 reset pulses of at least the minimum width, including pulses that contain no
-clock edge, and for any ``reg_clk`` period in any phase to ``clk``.
+clock edge, and for any ``reg_clk`` period of 10 ns or longer in any phase to
+``clk``.
 
 =================================
 Concurrent requests
@@ -453,7 +462,8 @@ outcomes.
        stays low after it.
    * - STATUS read near a transfer or a result
      - BUSY shows the state at the ``clk`` edge at which the access is
-       performed. Either value is correct.
+       performed. Either value is correct. After a kill sampled at edge k,
+       BUSY reads 0 in an access performed at edge k + 2 or later.
    * - ``rst_n`` during an operation or a register access
      - As in section 5. An access acknowledged after the core leaves reset
        is performed then. It may also have been performed before the reset,
