@@ -257,6 +257,23 @@ def build_exceptions(rng):
             vectors.add(DIVIDE, format_code, rng.randrange(8), a_bits, b_bits)
             vectors.add(SQUARE_ROOT, format_code, rng.randrange(8),
                         a_bits & ~(1 << (spec.width - 1)), b_bits)
+
+    # exact quotients whose preferred exponent lies below Etiny, which take
+    # Etiny with the coefficient scaled down (drawn from no generator)
+    d64, d128 = oracle.DECIMAL64, oracle.DECIMAL128
+    for format_code, mode, a_bits, b_bits in (
+            (d64, 0, value(d64, 0, 100, -398), value(d64, 0, 1, 2)),
+            (d64, 2, value(d64, 1, 10 ** 10, -396), value(d64, 1, 1, 4)),
+            (d64, 1, value(d64, 0, 2 * 10 ** 9, -398), value(d64, 1, 4, 4)),
+            (d64, 3, value(d64, 0, 150, -398), value(d64, 0, 5, 1)),
+            (d64, 4, value(d64, 0, 10 ** 15, -398), value(d64, 0, 1, 15)),
+            (d64, 7, value(d64, 1, 10 ** 16 - 10, -398), value(d64, 0, 1, 1)),
+            (d128, 0, value(d128, 0, 1000, -6176), value(d128, 0, 1, 3)),
+            (d128, 4, value(d128, 0, 10 ** 33, -5284), value(d128, 0, 10 ** 18, 907)),
+            (d128, 6, value(d128, 0, 360, -6176), value(d128, 1, 12, 1)),
+            (d128, 5, value(d128, 0, 10 ** 34 - 10, -6176), value(d128, 0, 1, 1)),
+            (d128, 1, value(d128, 1, 7 * 10 ** 20, -6170), value(d128, 0, 7, 26))):
+        vectors.add(DIVIDE, format_code, mode, a_bits, b_bits)
     return vectors
 
 

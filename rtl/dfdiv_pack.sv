@@ -112,7 +112,8 @@ module dfdiv_pack (
   assign inexact_shift  = 6'd35 - round_digits + {5'b0, carry_out & full_precision};
   assign overflow_now   = overflow | (overflow_on_carry & carry_out);
 
-  // Exact results keep the exponent nearest the ideal one, below the fold-down limit.
+  // Exact results keep the exponent nearest the ideal one, below the fold-down
+  // limit and, for a subnormal result, at or above Etiny (the rounding position).
   always_comb begin
     exact_shift = trailing_zeros;
     if (ideal_shift < exact_shift) begin
@@ -120,6 +121,9 @@ module dfdiv_pack (
     end
     if (fold_shift < exact_shift) begin
       exact_shift = fold_shift;
+    end
+    if (!full_precision && exact_shift < inexact_shift) begin
+      exact_shift = inexact_shift;
     end
   end
 
