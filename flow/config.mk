@@ -36,10 +36,6 @@ override export DONT_USE_CELLS = $(DESIGN_DONT_USE)
 
 export CORE_UTIL_TARGET   = 0.63
 export DIE_ASPECT         = 1.5
-
-# The outline of release 1.3's abstract, which the netlist of 63 % would
-# no longer give once the clock gates took out the enable multiplexers
-export DIE_WIDTH          = 102.06
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl

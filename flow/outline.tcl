@@ -67,11 +67,6 @@ for {set steps 20} {$steps < 2000} {incr steps} {
     }
 }
 
-# A released abstract fixes the outline, whatever the netlist's area.
-if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
-    set best_width $::env(DIE_WIDTH)
-}
-
 set die_width   $best_width
 set die_height  [expr {$aspect * $die_width}]
 set core_width  [expr {$die_width - 2 * $margin_x}]

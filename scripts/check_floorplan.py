@@ -206,19 +206,9 @@ def check_outline(report, floorplan, placed, macros, settings):
     cells, blocks = cell_areas(floorplan, macros)
     utilization = (cells + blocks) / core_area
     target = float(settings["CORE_UTIL_TARGET"])
-    if settings.get("DIE_WIDTH"):
-        # A released outline is held, so the netlist may fill it less than
-        # the target, never more.
-        held = float(settings["DIE_WIDTH"])
-        report.result("held outline", abs(width - held) <= 0.001,
-                      "die width %.3f um, held at %.3f um" % (width, held))
-        report.result("utilization", utilization <= target + 0.01,
-                      "%.2f%% entering placement (cells %.1f + SRAMs %.1f over core %.1f um2), at most %.0f%%"
-                      % (100 * utilization, cells, blocks, core_area, 100 * target))
-    else:
-        report.result("utilization", abs(utilization - target) <= 0.01,
-                      "%.2f%% entering placement (cells %.1f + SRAMs %.1f over core %.1f um2), target %.0f%%"
-                      % (100 * utilization, cells, blocks, core_area, 100 * target))
+    report.result("utilization", abs(utilization - target) <= 0.01,
+                  "%.2f%% entering placement (cells %.1f + SRAMs %.1f over core %.1f um2), target %.0f%%"
+                  % (100 * utilization, cells, blocks, core_area, 100 * target))
 
     placed_cells, placed_blocks = cell_areas(placed, macros)
     print("%-22s info  %.2f%% after placement (cells %.1f um2)"
