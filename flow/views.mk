@@ -109,12 +109,15 @@ check-arcs: $(VIEW_FILES) $(VIEWS_DIR)/dfdiv_views.sdc
 check-pins: $(VIEWS_DIR)/dfdiv.lef
 	python3 scripts/check_pins.py $< --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --rtl rtl/dfdiv.sv
 
-# Outline, pins and supply pins as released in 1.3. The obstructions are
-# left out, because they follow the cells of each layout.
+# Pins and supply pins as released in 1.3 and 1.4: names, directions, order,
+# layers, shape sizes and die edges, and the operand A and result pairs on
+# one track. The outline follows the netlist at the starting utilization, so
+# the die size and the pin positions along each edge are not compared. The
+# obstructions are left out, because they follow the cells of each layout.
 ABSTRACT_REFERENCE = tests/cases/abstract_release13.lef
 
 check-abstract: $(VIEWS_DIR)/dfdiv.lef
-	python3 scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE)
+	python3 scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE) --new-outline
 
 # Earliest and latest clock arrival of each model at clock slews of 10 ps,
 # 40 ps and the top of the range, with SS held to the guarded window

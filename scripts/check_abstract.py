@@ -256,7 +256,33 @@ def layers_of(pin):
     return sorted({shape[0] for port in pin["ports"] for shape in port if shape[0] != "VIA"})
 
 
-def compare_pin(reference, new):
+def die_size(macro):
+    width, _, height = macro["SIZE"].split()
+    try:
+        return Decimal(width), Decimal(height)
+    except InvalidOperation:
+        raise Unreadable("SIZE %s is not two numbers" % macro["SIZE"])
+
+
+def edge_of(shape, size):
+    """Die edge that a RECT touches, with its width and height."""
+    x0, y0, x1, y1 = (Decimal(value) for value in shape[2:6])
+    width, height = size
+    edges = [label for label, touches in (("west", x0 == 0), ("east", x1 == width),
+                                          ("south", y0 == 0), ("north", y1 == height)) if touches]
+    return (shape[0], "RECT", number(str(x1 - x0)), number(str(y1 - y0)), "+".join(edges) or "inside")
+
+
+def signature(shape, size):
+    if shape[1] == "RECT":
+        return edge_of(shape, size)
+    return shape
+
+
+def compare_pin(reference, new, sizes=None):
+    """Differences of one pin. With sizes (reference and new die), shapes
+    are compared by layer, size and die edge, so that they may move with a
+    new outline."""
     differences = []
     name = reference["name"]
     for keyword in ("DIRECTION", "USE"):
@@ -269,7 +295,20 @@ def compare_pin(reference, new):
     if layers_of(reference) != layers_of(new):
         differences.append("pin %s: layers %s, reference %s" % (name, " ".join(layers_of(new)) or "none",
                                                                 " ".join(layers_of(reference)) or "none"))
-    if reference["ports"] != new["ports"]:
+    if sizes is not None:
+        if len(reference["ports"]) != len(new["ports"]):
+            differences.append("pin %s: %d PORTs, reference %d" % (name, len(new["ports"]),
+                                                                   len(reference["ports"])))
+        if reference["USE"] in SUPPLY_USES:
+            # Supply straps span the die, so their number and length follow it.
+            return differences
+        old_shapes = sorted(signature(shape, sizes[0]) for port in reference["ports"] for shape in port)
+        new_shapes = sorted(signature(shape, sizes[1]) for port in new["ports"] for shape in port)
+        if old_shapes != new_shapes:
+            differences.append("pin %s: shapes %s, reference %s" % (
+                name, "; ".join(shape_text(shape) for shape in new_shapes) or "none",
+                "; ".join(shape_text(shape) for shape in old_shapes) or "none"))
+    elif reference["ports"] != new["ports"]:
         if len(reference["ports"]) != len(new["ports"]):
             differences.append("pin %s: %d PORTs, reference %d" % (name, len(new["ports"]),
                                                                    len(reference["ports"])))
@@ -333,9 +372,12 @@ def check_alignment(reference_pins, new_pins):
     return summary, differences
 
 
-def compare(reference, new):
+def compare(reference, new, new_outline=False):
+    """With new_outline the die size may differ, and each pin's shapes are
+    held to their layer, size and die edge instead of their position."""
     differences = []
     lines = []
+    sizes = (die_size(reference), die_size(new)) if new_outline else None
 
     # Outline
     if reference["name"] != new["name"]:
@@ -343,10 +385,12 @@ def compare(reference, new):
     for keyword in OUTLINE:
         old_value = reference.get(keyword)
         new_value = new.get(keyword)
-        if old_value != new_value:
+        if old_value != new_value and not (new_outline and keyword == "SIZE"):
             differences.append("outline: %s %s, reference %s" % (keyword, new_value or "absent",
                                                                  old_value or "absent"))
     outline = ", ".join("%s %s" % (keyword, reference.get(keyword) or "absent") for keyword in OUTLINE)
+    if new_outline:
+        outline += "; SIZE here %s, not compared" % new.get("SIZE")
     lines.append(("outline", "%s (%s)" % ("equal" if not differences else "DIFFERS", outline)))
 
     # Pins added, missing and changed
@@ -360,9 +404,10 @@ def compare(reference, new):
         if name not in new_pins:
             differences.append("pin %s: missing" % name)
         else:
-            differences.extend(compare_pin(reference_pins[name], new_pins[name]))
-    lines.append(("pins", "%s (%d in the reference, %d here)" % (
-        "equal" if len(differences) == start else "DIFFER", len(reference_pins), len(new_pins))))
+            differences.extend(compare_pin(reference_pins[name], new_pins[name], sizes))
+    lines.append(("pins", "%s (%d in the reference, %d here%s)" % (
+        "equal" if len(differences) == start else "DIFFER", len(reference_pins), len(new_pins),
+        "; layer, size and edge of each shape" if new_outline else "")))
 
     # Pin order
     common = set(reference_pins) & set(new_pins)
@@ -380,7 +425,7 @@ def compare(reference, new):
     old_supply = [pin["name"] for pin in reference["pins"] if pin["USE"] in SUPPLY_USES]
     new_supply = [pin["name"] for pin in new["pins"] if pin["USE"] in SUPPLY_USES]
     supply_equal = old_supply == new_supply and all(
-        not compare_pin(reference_pins[name], new_pins[name]) for name in old_supply)
+        not compare_pin(reference_pins[name], new_pins[name], sizes) for name in old_supply)
     if old_supply != new_supply:
         differences.append("supply pins: %s, reference %s" % (" ".join(new_supply) or "none",
                                                              " ".join(old_supply)))
@@ -410,13 +455,17 @@ def main():
     parser = argparse.ArgumentParser(description="LEF abstract against the released reference")
     parser.add_argument("lef", help="LEF abstract to check")
     parser.add_argument("--reference", default=REFERENCE, help="LEF abstract of the released macro")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the die size may differ; each pin keeps its layers, shape sizes, die edge "
+                             "and order, and the supply pins their names and layers")
     arguments = parser.parse_args()
 
-    print("%s against %s" % (arguments.lef, arguments.reference))
+    print("%s against %s%s" % (arguments.lef, arguments.reference,
+                               " (new outline)" if arguments.new_outline else ""))
     try:
         reference = read_abstract(arguments.reference)
         new = read_abstract(arguments.lef)
-        lines, differences = compare(reference, new)
+        lines, differences = compare(reference, new, arguments.new_outline)
     except (OSError, Unreadable) as error:
         print("check_abstract: %s" % error)
         print("ABSTRACT CHECK FAILED (not checked)")
