@@ -253,10 +253,13 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# A whole sign-off run takes about 36 GB, so a second one is refused while
-# another is under way on the machine. Earlier releases rebuild by checkout
-# of their own commits.
-signoff: final check-floorplan check-cells check-clocks check-abstract equiv
+# The layout, the project's own checks of it and of its views, the scan
+# shift and reset simulations of the final netlist, the equivalence proof,
+# then the sign-off command. A whole sign-off run takes about 36 GB, so a
+# second one is refused while another is under way on the machine. Earlier
+# releases rebuild by checkout of their own commits.
+signoff: final check-floorplan check-cells check-clocks views check-arcs check-pins check-abstract \
+         check-insertion scan-sim xcheck equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
