@@ -274,7 +274,7 @@ def edge_of(shape, size):
 
 
 def signature(shape, size):
-    if shape[1] == "RECT":
+    if shape[1] == "RECT" and size is not None:
         return edge_of(shape, size)
     return shape
 
@@ -372,9 +372,11 @@ def check_alignment(reference_pins, new_pins):
     return summary, differences
 
 
-def compare(reference, new, new_outline=False):
+def compare(reference, new, new_outline=False, moved=()):
     """With new_outline the die size may differ, and each pin's shapes are
-    held to their layer, size and die edge instead of their position."""
+    held to their layer, size and die edge instead of their position. Pins
+    named in moved keep their name, direction, use and place in the order,
+    and may change their shapes."""
     differences = []
     lines = []
     sizes = (die_size(reference), die_size(new)) if new_outline else None
@@ -400,14 +402,29 @@ def compare(reference, new, new_outline=False):
     for name in new_pins:
         if name not in reference_pins:
             differences.append("pin %s: added (not in the reference)" % name)
+    moved_lines = []
+    for name in moved:
+        if name not in reference_pins or name not in new_pins:
+            differences.append("pin %s: named as moved, but not in both abstracts" % name)
     for name in reference_pins:
         if name not in new_pins:
             differences.append("pin %s: missing" % name)
+        elif name in moved:
+            pin_differences = compare_pin(reference_pins[name], new_pins[name], sizes)
+            kept = [text for text in pin_differences if "shape" not in text and "layers" not in text]
+            differences.extend(kept)
+            moved_lines.append("%s (%s, reference %s)" % (
+                name, "; ".join(shape_text(signature(shape, sizes[1] if sizes else None))
+                                for port in new_pins[name]["ports"] for shape in port),
+                "; ".join(shape_text(signature(shape, sizes[0] if sizes else None))
+                          for port in reference_pins[name]["ports"] for shape in port)))
         else:
             differences.extend(compare_pin(reference_pins[name], new_pins[name], sizes))
     lines.append(("pins", "%s (%d in the reference, %d here%s)" % (
         "equal" if len(differences) == start else "DIFFER", len(reference_pins), len(new_pins),
         "; layer, size and edge of each shape" if new_outline else "")))
+    if moved_lines:
+        lines.append(("moved", "; ".join(moved_lines)))
 
     # Pin order
     common = set(reference_pins) & set(new_pins)
@@ -455,6 +472,8 @@ def main():
     parser = argparse.ArgumentParser(description="LEF abstract against the released reference")
     parser.add_argument("lef", help="LEF abstract to check")
     parser.add_argument("--reference", default=REFERENCE, help="LEF abstract of the released macro")
+    parser.add_argument("--moved", nargs="+", default=[], metavar="PIN",
+                        help="pins that may take other shapes, layers and edges")
     parser.add_argument("--new-outline", action="store_true",
                         help="the die size may differ; each pin keeps its layers, shape sizes, die edge "
                              "and order, and the supply pins their names and layers")
@@ -465,7 +484,7 @@ def main():
     try:
         reference = read_abstract(arguments.reference)
         new = read_abstract(arguments.lef)
-        lines, differences = compare(reference, new, arguments.new_outline)
+        lines, differences = compare(reference, new, arguments.new_outline, arguments.moved)
     except (OSError, Unreadable) as error:
         print("check_abstract: %s" % error)
         print("ABSTRACT CHECK FAILED (not checked)")

@@ -126,3 +126,20 @@ def test_new_outline_pin_on_another_layer_fails(tmp_path):
     code, output = run_new_outline(lef)
     assert code == 1, output
     assert "pin rst_n: layers M7, reference M5" in output
+
+
+def test_moved_pin_passes_only_where_named(tmp_path):
+    text = shrunk(REFERENCE.read_text(), 1.08, 1.62)
+    old = "PIN rst_n\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n        RECT  74.784 0 74.808 0.084 ;"
+    west = "PIN rst_n\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M4 ;\n        RECT  0 149.472 0.084 149.496 ;"
+    lef = tmp_path / "west.lef"
+    lef.write_text(text.replace(old, west))
+
+    code, output = run_new_outline(lef)
+    assert code == 1, output
+    assert "pin rst_n: layers M4, reference M5" in output
+
+    result = subprocess.run([sys.executable, str(SCRIPT), str(lef), "--reference", str(REFERENCE),
+                             "--new-outline", "--moved", "rst_n"], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout
+    assert "rst_n (M4 RECT 0.084 0.024 west, reference M5 RECT 0.024 0.084 south)" in result.stdout
