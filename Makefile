@@ -40,7 +40,7 @@ $(STAMPS)/$1.sha256: $2 FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$1: inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route eco recover coupling final signoff picture check-floorplan check-cells check-clocks \
+.PHONY: all synth floorplan place cts route eco recover coupling final signoff picture check-floorplan check-cells check-clocks check-resets \
         report-paths report-cells report-clock-loads report-clock-trace \
         check-tools widths clean FORCE
 all: final
@@ -258,8 +258,8 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # then the sign-off command. A whole sign-off run takes about 36 GB, so a
 # second one is refused while another is under way on the machine. Earlier
 # releases rebuild by checkout of their own commits.
-signoff: final check-floorplan check-cells check-clocks views check-arcs check-pins check-abstract \
-         check-insertion scan-sim xcheck equiv
+signoff: final check-floorplan check-cells check-clocks check-resets views check-arcs check-pins \
+         check-abstract check-insertion scan-sim xcheck equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
 	signoff run signoff/dfdiv.toml
 
@@ -273,6 +273,18 @@ check-clocks: $(FINAL_DIR)/dfdiv_final.def
 	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath constraints/dfdiv_func.sdc) \
 	  CLOCK_WINDOW="$(CLOCK_WINDOW)" CLOCK_SKEW=$(CLOCK_SKEW) PORT_SPREAD=$(PORT_SPREAD) \
 	  CLOCK_SLEWS="$(CLOCK_SLEWS)" SLEW_WINDOW="$(SLEW_WINDOW)"
+
+# Reset pins to issue_ready, reg_ack and reg_rdata on the final layout at
+# SS, through the synchronizers' clears, against the leads of the SDC.
+# RESET_SDC can name another constraint file.
+RESET_SDC ?= constraints/dfdiv_func.sdc
+
+check-resets: $(FINAL_DIR)/dfdiv_final.def
+	@$(ORFS) $(call stage_dirs,final) run OPENROAD_EXE=$(TIMER) RUN_LOG_NAME_STEM=reset_paths \
+	  RUN_SCRIPT=$(abspath scripts/reset_paths.tcl) CHECK_DEF=$(abspath $<) \
+	  CHECK_SPEF=$(abspath $(FINAL_DIR)/6_final.spef) SDC_FILE=$(abspath $(RESET_SDC)) > /dev/null; \
+	  status=$$?; grep -h "^pass\|^FAIL\|^reset paths\|^RESET" $(FINAL_DIR)/logs/reset_paths.log; \
+	  grep -q "^RESET PATHS PASSED" $(FINAL_DIR)/logs/reset_paths.log && [ $$status -eq 0 ]
 
 # Five worst setup paths at SS and hold paths at FF on the final layout, each
 # corner in a session of its own, then what limits each path
@@ -311,7 +323,7 @@ report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
 # The final layout with its cells coloured by unit, as committed in
 # doc/figures
 picture: $(FINAL_DIR)/dfdiv_final.def
-	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=doc/figures/layout_release14.png
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=doc/figures/layout_release15.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) \

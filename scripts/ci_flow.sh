@@ -52,6 +52,7 @@ signoff run signoff/dfdiv.toml --early build/place/dfdiv_placed.def -j "$THREADS
 signoff run signoff/dfdiv.toml --only placement,macros,grid,routing,slack \
     -j "$THREADS" --out build/signoff/ci || status=1
 make check-clocks || status=1
+make check-resets || status=1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
