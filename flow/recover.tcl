@@ -130,7 +130,14 @@ proc cell_slack {inst} {
 
 # Cells of one flavour are tried in order of falling slack. A swap stands if
 # the slack through the cell stays at the margin or above, and is taken
-# back otherwise.
+# back otherwise. Each cell's first master is kept for the take-back below.
+set ::first_master [dict create]
+
+# Names as the timer's reports give them, without escapes
+proc plain_name {name} {
+    string map {\\ ""} $name
+}
+
 proc flavour_pass {from to margin} {
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -160,6 +167,10 @@ proc flavour_pass {from to margin} {
             $inst swapMaster $master
         } else {
             incr swapped
+            set key [plain_name [$inst getName]]
+            if {![dict exists $::first_master $key]} {
+                dict set ::first_master $key [list $inst $master]
+            }
         }
     }
     puts [format "Recovery %s to %s: %d of %d cells with %s ps in hand swapped" \
@@ -170,6 +181,84 @@ foreach {from to} {SL L L R} {
     flavour_pass $from $to $::env(RECOVER_SETUP_MARGIN)
     report_pass "after $from to $to"
 }
+
+# ----------------------------------------------------------------------------
+# Take-back on the worst path
+# ----------------------------------------------------------------------------
+
+# A swap also moves loads that the cell's own slack does not see: a
+# register's clock pin on its leaf, and its input pins on the driver. Worst
+# setup can then end below the floor. The swaps on the worst path, its
+# launch and capture registers included, are taken back until it holds; a
+# path with none of its own takes back the swapped registers on the leaves
+# of its two registers.
+set setup_floor [expr {min($setup_before, $::env(RECOVER_SETUP_MARGIN)) - 1.0}]
+
+proc take_back {name} {
+    lassign [dict get $::first_master $name] inst master
+    $inst swapMaster $master
+    dict unset ::first_master $name
+}
+
+proc pattern_of {name} {
+    string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
+
+proc worst_path_cells {} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        error "Recovery found no setup path to take back"
+    }
+    set end [lindex $ends 0]
+    set cells {}
+    set clock_pins [list [get_property $end endpoint_clock_pin]]
+    foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+            lappend cells [plain_name [get_full_name $cell]]
+        }
+    }
+    if {[llength $cells]} {
+        lappend clock_pins [get_pins -quiet [pattern_of "[lindex $cells 0]/CLK"]]
+    }
+    set leaves {}
+    foreach pin $clock_pins {
+        if {$pin eq "" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        lappend cells [plain_name [get_full_name $cell]]
+        lappend leaves [get_nets -of_objects $pin]
+    }
+    list [lsort -unique $cells] [lsort -unique $leaves]
+}
+
+set taken 0
+for {set round 0} {$round < 100 && [worst_slack -max] < $setup_floor} {incr round} {
+    lassign [worst_path_cells] cells leaves
+    set before $taken
+    foreach name $cells {
+        if {[dict exists $::first_master $name]} {
+            take_back $name
+            incr taken
+        }
+    }
+    if {$taken == $before} {
+        foreach leaf $leaves {
+            foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
+                set name [plain_name [get_full_name [get_cells -of_objects $pin]]]
+                if {[dict exists $::first_master $name]} {
+                    take_back $name
+                    incr taken
+                }
+            }
+        }
+    }
+    if {$taken == $before} {
+        break
+    }
+}
+puts [format "Recovery take-back: %d swaps taken back in %d rounds" $taken $round]
+report_pass "after take-back"
 
 # Slower cells only delay the early paths through them, but the smaller
 # input loads can speed up a neighbour. Hold is repaired again if it fell
@@ -190,7 +279,6 @@ endpoint_histogram after
 
 # A swap stands only where the margin holds, so worst setup may not fall
 # below the lesser of the margin and its value before recovery.
-set setup_floor [expr {min($setup_before, $::env(RECOVER_SETUP_MARGIN)) - 1.0}]
 if {[worst_slack -max] < $setup_floor || [worst_slack -min] < 0} {
     error [format "Recovery left setup at %.1f ps (floor %.1f ps) and hold at %.1f ps" \
         [worst_slack -max] $setup_floor [worst_slack -min]]
