@@ -63,7 +63,7 @@ Register clock ``reg_clk``     10 ns, asynchronous to ``clk``
 Decimal128 divide latency      90 cycles at most
 Standard cells                 65,079 synthesized at width 16
 SRAM macros                    12 x fakeram7_64x21
-Die outline                    102.06 um x 153.09 um at width 16
+Die outline                    101.52 um x 152.28 um at width 16
 Utilization                    63 %
 SLVT cells                     32 % of all cells at most
 Static IR drop                 2 % per rail
@@ -89,14 +89,15 @@ Result      result_valid, result_data, result_flags, result_tag,   clk       eas
             result_table_error
 Register    reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      reg_clk   south
             reg_wdata, reg_ack, reg_rdata
-Reset       rst_n                                                  async     south
+Reset       rst_n                                                  async     west
 Test        scan_en, test_mode, scan_in, scan_out                            south
 ==========  =====================================================  ========  =====
 
 Operand-A bit i and result bit i are placed on the same M4 track, with bit 0
 at the south end and bit 127 at the north end. Operand-B bit i takes the next
-pin slot above operand-A bit i. The other issue pins and ``kill`` sit at the
-north end of the west edge, and the other result pins at the north end of the
+pin slot above operand-A bit i. The other issue pins, ``rst_n`` and ``kill``
+sit at the north end of the west edge, with ``rst_n`` beside ``issue_ready``,
+which its reset span gates, and the other result pins at the north end of the
 east edge. Pins on the west and east edges are on M4, and pins on the south
 edge are on M5. The north edge carries no pins.
 
@@ -381,9 +382,11 @@ Core width W                         (15,103 um² / 1.5) :sup:`1/2`           10
 Core height H                        1.5 W                                   150.5 um
 ===================================  ======================================  ============
 
-The flow computes the outline from the netlist by the same rule and snaps it
-to whole sites and rows, which gives a core of 15,078 um² (63.10 %) and a die
-of 102.06 um x 153.09 um with a margin of 1.08 um on every side.
+The flow computes the outline from the netlist that enters placement by the
+same rule and snaps it to whole sites and rows. Release 1.5 enters with
+8,621 um² of cells and 740 um² of SRAMs, which gives a core of 14,916 um²
+(62.76 %) and a die of 101.52 um x 152.28 um with a margin of 1.08 um on
+every side.
 
 Regions
 =======
@@ -398,7 +401,8 @@ Issue registers, unpack, normalize             west strip, 15 um to 20 um wide
 Multiples, selects, tree, accumulator, adder   centre, west to east, most of the width
 Round, incrementer, pack, result registers     east strip
 SRAMs, seed logic, exponent path, sequencer    north strip, above the top digits
-Register port, synchronizers, reset logic      south strip, by the register pins
+Register port and its synchronizers           south strip, by the register pins
+Core reset synchronizer                        north end of the west strip, by rst_n
 =============================================  ========================================
 
 SRAM row
@@ -414,7 +418,7 @@ Quantity                             Derivation                              Val
 ===================================  ======================================  ============
 Pair width                           2 x 5.51 um + 4 um                      15.0 um
 Row length                           6 x 15.0 um                             90.1 um
-Spare width in the row               99.9 um - 90.1 um                       9.8 um
+Spare width in the row               99.4 um - 90.1 um                       9.3 um
 Row height                           macro height                            11.2 um
 Hold buffers per macro               29 inputs x 5 buffers                   145
 Buffer area per pair                 2 x 145 x 0.073 um² (BUFx2)             21 um²
@@ -434,9 +438,9 @@ edge, and each pin is allowed two tracks to keep pins off adjacent tracks.
 ======  =====  ====  ==================================  =============  =======
 Edge    Layer  Pins  Tracks on the edge                  Tracks needed  Share
 ======  =====  ====  ==================================  =============  =======
-West    M4     271   150.9 um / 48 nm = 3,143            542            17 %
-East    M4     141   150.9 um / 48 nm = 3,143            282            9 %
-South   M5     110   99.9 um / 48 nm = 2,081             220            11 %
+West    M4     272   150.1 um / 48 nm = 3,127            544            17 %
+East    M4     141   150.1 um / 48 nm = 3,127            282            9 %
+South   M5     109   99.4 um / 48 nm = 2,070             218            11 %
 ======  =====  ====  ==================================  =============  =======
 
 The 256 operand pins on the west edge therefore fit with a wide margin.
@@ -491,7 +495,9 @@ it into the same window. From release 1.4 the first ``clk`` stage is an SLVT
 BUFx3, and the ``reg_clk`` trunk starts with three BUFx2. The tree stage
 then adds BUFx2 stages behind it until the mean arrival of ``reg_clk`` lies
 within 10 ps below that of ``clk`` at the slow corner, because the builder's
-``reg_clk`` tree varied by 96 ps over trial layouts of one trunk. Release
+``reg_clk`` tree varied by 96 ps over trial layouts of one trunk. A stage
+adds about 45 ps, so one that would leave the mean further from ``clk``'s
+is taken out again. Release
 1.4 also gates 2,151 register bits behind 140 clock gates that synthesis
 infers from their enables, placed with their groups like the RTL's gates.
 

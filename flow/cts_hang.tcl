@@ -386,7 +386,29 @@ while {$tune_mean < $tune_target && $tune_added < $::env(REG_CLK_TUNE_STAGES)} {
     set tune_net [[$inst findITerm Y] getNet]
     set_dont_touch [get_cells [list [$last getName] [get_full_name $buffer]]]
     estimate_parasitics -placement
-    set tune_mean [clock_mean reg_clk slow]
+    set mean [clock_mean reg_clk slow]
+
+    # A stage is about 45 ps, more than the tolerance, so one that leaves the
+    # mean further from clk's than before is taken out again and the tuning
+    # stops.
+    set clk_mean [expr {$tune_target + $::env(REG_CLK_TUNE_TOLERANCE)}]
+    if {abs($mean - $clk_mean) >= abs($tune_mean - $clk_mean)} {
+        set input_net [[$inst findITerm A] getNet]
+        foreach iterm [$tune_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $tune_net
+        set tune_net $input_net
+        estimate_parasitics -placement
+        puts [format "reg_clk trunk: a stage would move the mean to %.1f ps, and was taken out" $mean]
+        break
+    }
+    set tune_mean $mean
     incr tune_stage
     incr tune_added
 }
