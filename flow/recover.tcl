@@ -109,6 +109,26 @@ proc on_clock_network {inst} {
     return 0
 }
 
+# The reset pins reach issue_ready, reg_ack and reg_rdata through the
+# synchronizers' clears and the core reset flag's set, whose arcs the timer
+# leaves unused, so the slack of those paths is not seen here. The cells
+# between the pins or those registers and the three ports keep their
+# flavour (the reset check times the paths on the final layout).
+set reset_starts [concat [get_ports {rst_n reg_rst_n}] \
+                      [get_pins -of_objects [get_cells {u_core_reset.release_stage* u_reg_reset.release_stage*
+                                                        u_regport.core_reset_seen*}] -filter "direction == output"]]
+set reset_reach [dict create]
+foreach cell [get_fanout -from $reset_starts -flat -only_cells -trace_arcs all] {
+    dict set reset_reach [get_full_name $cell] 1
+}
+set ::reset_cone [dict create]
+foreach cell [get_fanin -to [get_ports {issue_ready reg_ack reg_rdata*}] -flat -only_cells -trace_arcs all] {
+    if {[dict exists $reset_reach [get_full_name $cell]]} {
+        dict set ::reset_cone [string map {\\ ""} [get_full_name $cell]] 1
+    }
+}
+puts "Recovery: [dict size $::reset_cone] cells on the reset paths keep their flavour"
+
 # Worst setup slack through a cell: at its outputs, and for a register at
 # its data input too, since its setup time follows the flavour.
 proc cell_slack {inst} {
@@ -143,7 +163,8 @@ proc flavour_pass {from to margin} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst isDoNotTouch] || [on_clock_network $inst] ||
-            [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] ||
+            [dict exists $::reset_cone [plain_name [$inst getName]]]} {
             continue
         }
         if {![string match *_ASAP7_75t_$from [$master getName]]} {
