@@ -91,11 +91,9 @@ from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1"
 to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
 reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port, holds reg_ack low and clears the echo synchronizer, changes only at reg_clk edges after the first"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["accept", "issue_ready_reg"]
-reason = "the core's reset span, set asynchronously when rst_n falls and held until the synchronous reset is released, gates issue_ready so that no transfer completes once the pin falls; a register that catches the edge is cleared by the synchronous reset three edges later, before any result can leave"
+# The paths from rst_n to the D pins of accept and issue_ready_reg are timed
+# by the functional constraints' bound from rst_n to clk, so they are no
+# crossing.
 
 # ----------------------------------------------------------------------------
 # Scan
