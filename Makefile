@@ -257,11 +257,12 @@ check-cells: $(SYNTH_DIR)/dfdiv.v $(PLACE_DIR)/dfdiv_placed.def
 # shift and reset simulations of the final netlist, the equivalence proof,
 # then the sign-off command. A whole sign-off run takes about 36 GB, so a
 # second one is refused while another is under way on the machine. Earlier
-# releases rebuild by checkout of their own commits.
+# releases rebuild by checkout of their own commits. SIGNOFF_FLAGS passes
+# options to the command, e.g. SIGNOFF_FLAGS="-j 8 --record".
 signoff: final check-floorplan check-cells check-clocks check-resets views check-arcs check-pins \
          check-abstract check-insertion scan-sim xcheck equiv
 	@! pgrep -f "signoff[ ]run" > /dev/null || { echo "a sign-off run is under way"; exit 1; }
-	signoff run signoff/dfdiv.toml
+	signoff run signoff/dfdiv.toml $(SIGNOFF_FLAGS)
 
 # Insertion delay, skew and port-register spread on the final layout, then
 # the insertion at each clock port slew of CLOCK_SLEWS without the driving
