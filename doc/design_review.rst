@@ -37,7 +37,9 @@ release 1.2, the Interface and the constraints, before its RTL was written;
 two of its questions were settled in a scratch simulation. R7-1 to R7-11 come
 from a reading of the release 1.4 power plan (Specification, section Release
 1.4 change), its breakdown and the lever scripts, before the release's
-layout ran. The table below
+layout ran. R8-1 to R8-8 come from a reading of the reset leads of release
+1.5 (constraints, the move of ``rst_n`` and the Interface's text), given a
+trial layout, before the release layout ran. The table below
 gives each finding with its severity, its fix or the reason for none, and the
 test or run that covers it.
 
@@ -517,6 +519,70 @@ test or run that covers it.
      - Reason corrected. ``scan_en`` is held by case analysis in both
        modes and shift runs at 10 ns.
      - Not covered by a run.
+   * - R8-1
+     - high
+     - ``reg_rdata`` is ``reg_ack`` gated by the same reset spans, and on the
+       trial its bits fell 40 ps to 102 ps after ``reg_ack``. With external
+       paths of 1,000 ps for ``reg_ack`` and 500 ps for ``reg_rdata[29]``
+       and ``rst_n`` falling 1,719 ps before an acknowledge edge, a read is
+       acknowledged with bit 29 cleared. ``rst_n`` has no phase to
+       ``reg_clk``, so no lead rules it out.
+     - None in this release, which changes no RTL for it. The Interface
+       states that a read acknowledged within the lead may return bits as
+       zero.
+     - Not covered by a run.
+   * - R8-2
+     - medium
+     - A maximum delay leaves out the clock uncertainty, so a bound of
+       751 ps gave ``issue_ready`` 325 ps where the stated lead allowed 299 ps.
+     - Each bound is the lead less 26 ps (774 ps for a lead of 800 ps, and
+       5,974 ps for 6 ns).
+     - ``make check-resets`` on the final layout.
+   * - R8-3
+     - medium
+     - Sign-off's timer leaves set and clear arcs unused and times the reset
+       pins through a gate of the test-mode bypass, whose arc case analysis
+       keeps: 177.9 ps to ``issue_ready`` on the trial against 291.7 ps
+       through the clear, and no path from ``rst_n`` to ``reg_ack``. The
+       Liberty models carry the bypass arc.
+     - ``make check-resets`` times the pins through the clears, and the
+       Interface gives its figures. The Integration note lists the models'
+       reset arcs.
+     - ``make check-resets``, ``make check-arcs``.
+   * - R8-4
+     - low
+     - No check measured ``accept`` and ``issue_ready_reg``, and the reason
+       of the bound named clock-gate enables and issue registers, which
+       ``rst_n`` does not reach.
+     - ``make check-resets`` reports both D pins, and the reason is
+       corrected.
+     - ``make check-resets``.
+   * - R8-5
+     - medium
+     - The move of ``rst_n`` to the west edge was not carried into the
+       Specification's pin tables or the Integration note's pin map.
+     - Both updated, with the move named as a change of the abstract.
+     - ``make check-floorplan`` (pin sides), ``make check-abstract`` with
+       ``rst_n`` named as moved.
+   * - R8-6
+     - low
+     - The Interface's table of leads had no measured figures.
+     - Filled from ``make check-resets`` on the release layout.
+     - Interface, section Resets.
+   * - R8-7
+     - low
+     - The rows ``reg_rst_n`` alone and both said that an access in progress
+       is not acknowledged, and the new text that an access acknowledged
+       within the lead completes.
+     - Both rows name the exception.
+     - Interface, section Resets.
+   * - R8-8
+     - low
+     - The text on a fall closer than the lead was garbled, and did not say
+       that ``rst_n`` is asynchronous to ``reg_clk``, so that the case is
+       common at the register port.
+     - Reworded.
+     - Interface, section Resets.
 
 ==============================
 Coverage on the final layout
@@ -529,7 +595,8 @@ R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
 first patched layout of release 1.2 and whole run 8, for R5-1 to R5-4 the
 patched layout of the flush tag and whole run 9, for R6-1 to R6-11 the
 layout of release 1.3 and whole run 10, and for R7-1 to R7-11 the layout of
-release 1.4 (layout run 21) and whole run 11. The patch targets named for R4-1
+release 1.4 (layout run 21) and whole run 11, and for R8-1 to R8-8 the
+layout of release 1.5 (layout run 27) and whole run 13. The patch targets named for R4-1
 to R6-11 exist at the commits of releases 1.2 and 1.3. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
@@ -723,3 +790,31 @@ gate-level check on the synthesized and final netlists of run 5.
    * - R7-11
      - None
      - not covered
+   * - R8-1
+     - None
+     - not covered; the Interface states the case
+   * - R8-2
+     - ``make check-resets`` on the final layout
+     - pass, 7 of 7 paths; ``rst_n`` to ``issue_ready`` 295.9 ps against
+       348.0 ps; the check failed (1 of 7) with a lead of 651 ps
+   * - R8-3
+     - ``make check-resets``; ``make check-arcs``
+     - pass; the models' arcs from the reset pins within 0.31 ps of flat
+       timing at every corner, both through the bypass
+   * - R8-4
+     - ``make check-resets``
+     - pass; ``accept`` 310.7 ps, ``issue_ready_reg`` 369.1 ps
+   * - R8-5
+     - ``make check-floorplan``, ``make check-pins``, ``make check-abstract``
+       with ``rst_n`` named as moved
+     - pass
+   * - R8-6
+     - Interface, section Resets, read against the log of ``make
+       check-resets``
+     - figures equal
+   * - R8-7
+     - Interface, section Resets
+     - text only; not covered by a run
+   * - R8-8
+     - Interface, section Resets
+     - text only; not covered by a run

@@ -373,6 +373,36 @@ domain takes effect at the third edge of its clock after the pin falls, or the
 fourth when the pin falls close to an edge. Until then the domain otherwise
 runs on.
 
+The fall reaches the handshake outputs after a delay, so an edge sees them
+low when the pin falls early enough before it. The table below gives that
+lead, with the output budget of the capturing register included (Integration
+note, section Port budgets), and the delay from pin to port at the slow
+corner on the layout of release 1.5 (layout run 27), through the
+synchronizer's clear (``make check-resets``).
+
+=============  ==========================  ====================  ==================
+Pin            Outputs                     Lead before the edge  Pin to port, SS
+=============  ==========================  ====================  ==================
+``rst_n``      ``issue_ready``             800 ps (``clk``)      295.9 ps
+``reg_rst_n``  ``reg_ack``, ``reg_rdata``  6 ns (``reg_clk``)    335.8 ps, 445.5 ps
+``rst_n``      ``reg_ack``, ``reg_rdata``  6 ns (``reg_clk``)    642.7 ps, 752.4 ps
+=============  ==========================  ====================  ==================
+
+The sign-off command times the reset pins through the gate by which
+``test_mode`` bypasses the span, and not through the clears: 178.3 ps from
+``rst_n`` to ``issue_ready``, and 198.9 ps and 305.6 ps from ``reg_rst_n`` to
+``reg_ack`` and ``reg_rdata`` (whole run 13), within the same bounds. It
+gives no figure from ``rst_n`` to the register port.
+
+A core register of ``clk`` beside ``rst_n`` that lets the pin fall within
+51 ps of its edge therefore has ``issue_ready`` low at the next edge, with its
+setup kept. A fall closer to an edge than the lead may be seen at that edge or
+only at the next. An operation transferred at that edge is dropped and
+returns no result. An access acknowledged at that edge completes before the
+reset, but a read may then return some bits of ``reg_rdata`` as zero, because
+they fall after ``reg_ack``. ``rst_n`` is asynchronous to ``reg_clk``, so at
+the register port this case is common.
+
 A domain leaves reset at the fourth edge of its clock after its pin rises, or
 the fifth when the pin rises close to an edge. A pulse that no clock edge
 samples low, because it falls and rises between two edges, resets its domain
@@ -402,12 +432,14 @@ the slow corner with margin. The effect of each reset is given below.
    * - ``reg_rst_n`` alone
      - The core domain, the tables and the operation in flight are not
        affected, and the result is returned. An access that is in progress
-       is not acknowledged, and it may or may not have been performed.
+       is not acknowledged, unless the pin falls within the lead before the
+       edge of its acknowledge, and it may or may not have been performed.
      - A request made in the first cycle is performed and acknowledged
        once. The issue port is not affected.
    * - both
-     - An access in progress when ``reg_rst_n`` falls is not acknowledged.
-       If ``rst_n`` falls before the register domain's synchronous reset
+     - An access in progress when ``reg_rst_n`` falls is not acknowledged,
+       unless the pin falls within the lead before the edge of its
+       acknowledge. If ``rst_n`` falls before the register domain's synchronous reset
        takes effect, the access may also be performed after the core leaves
        reset.
      - As for ``rst_n`` alone.

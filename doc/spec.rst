@@ -401,7 +401,7 @@ Issue registers, unpack, normalize             west strip, 15 um to 20 um wide
 Multiples, selects, tree, accumulator, adder   centre, west to east, most of the width
 Round, incrementer, pack, result registers     east strip
 SRAMs, seed logic, exponent path, sequencer    north strip, above the top digits
-Register port and its synchronizers           south strip, by the register pins
+Register port and its synchronizers            south strip, by the register pins
 Core reset synchronizer                        north end of the west strip, by rst_n
 =============================================  ========================================
 

@@ -22,6 +22,8 @@ release 1.2 with the coupling stage's timer, in ``eco_short_reset.rst``.
 Runs 17 to 21 lay release 1.4 out from synthesis, and are recorded in
 ``release14.rst``; their slack is that of the recovery stage or, for run
 21, of the coupling stage, after the last stage on the routed database.
+Runs 22 to 27 lay release 1.5 out from synthesis, and are recorded in
+``release15.rst``, with slack of the stage reached in the same way.
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
@@ -78,10 +80,30 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
 21    final        +19.1    0      +13.3    4 edges   0      n/a      release 1.4: ``reg_clk``
                                                                       trunk stages added as
                                                                       needed; whole run 11
+22    ECO          -27.2    n/a    +10.5    n/a       n/a    n/a      release 1.5 trial A: input
+                                                                      delays on the resets; early
+                                                                      run failed, ``rst_n`` clear
+                                                                      path 405 ps; stopped
+23    ECO          +20.8    0      +12.6    n/a       n/a    n/a      trial B: ``rst_n`` on the
+                                                                      west edge, bound 751 ps;
+                                                                      stopped for the review
+24    recovery     +18.9    0      +13.1    n/a       n/a    n/a      trial C: bound 774 ps;
+                                                                      recovery floor 19.0 ps missed
+25    final        +19.0    0      +13.1    n/a       0      n/a      take-back of swaps; clock
+                                                                      check failed, ``reg_clk`` up
+                                                                      to 380.4 ps
+26    final        +17.6    0      +12.9    n/a       0      n/a      trial D: reset check failed,
+                                                                      ``rst_n`` to ``issue_ready``
+                                                                      356.7 ps through the clear
+                                                                      against 348 ps; recovery
+                                                                      had slowed its cells
+27    final        +17.6    0      +12.9    1 edge    0      n/a      release 1.5: recovery keeps
+                                                                      the reset-path cells; whole
+                                                                      runs 12 and 13
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
-Run 21's four edges exceeded the global router's adjusted capacity, all
-with free tracks, and detailed routing ended clean. Runs 2 and 3 stopped
+Run 21's four edges and run 27's one edge exceeded the global router's
+adjusted capacity, all with free tracks, and detailed routing ended clean. Runs 2 and 3 stopped
 after the tree, without repair. Runs 8 and 9 are
 recorded in ``signoff_first.rst``, run 10 in ``signoff_final.rst``, and runs
 11 and 12 in ``clock_slew.rst``. Setup and hold of runs 11 and 12 are those of
