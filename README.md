@@ -152,7 +152,8 @@ Open:
 - The sign-off command's timer leaves set and clear arcs unused and times
   the reset pins through the gate of the test-mode bypass (178.3 ps from
   `rst_n` to `issue_ready` in run 13, against 295.9 ps through the clear).
-  The paths through the clears rest on the project's `make check-resets`,
+  This stays open as a 'tool:' row of `signoff/pending`; the paths through
+  the clears rest on the project's `make check-resets`, which stands in,
   and the Liberty models carry the bypass arcs. The sign-off report still
   notes that the reset pins are timed by maximum delays alone; input delays
   on them failed the sign-off's exception, port-hold and SDC checks in a
