@@ -11,11 +11,18 @@ Each release is a commit. ``git checkout COMMIT && make signoff`` rebuilds it
 from an empty build folder and signs it off. The table below lists them. From
 release 1.4 on, the lock holds release 1.3's testbench as release 1.3 builds
 it, so at the commits of releases 1.0 to 1.3 the lock check fails on
-``tb/dfdiv_tb.sv``; their layouts rebuild by checkout as before.
+``tb/dfdiv_tb.sv``. From release 1.5 on, it holds release 1.5's exceptions
+vectors, so at the commits of releases 1.0 to 1.4 it fails on
+``tests/cases/exceptions.vec`` too. Their layouts rebuild by checkout as
+before.
 
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
+1.5      ``f89e1c9``  exact quotients below Etiny held at Etiny;      SIGNOFF PASS, 29 passed, 5 not
+                      reset pins bounded to the handshake outputs;    applicable
+                      outline at 63 %; ``make signoff`` runs every
+                      check of the project
 1.4      ``2a8ee2d``  release 1.3's function from the rolled-up       SIGNOFF PASS, 29 passed, 5 not
                       sources, laid out again behind release 1.3's    applicable
                       abstract at 25.6 % less standard-cell power
@@ -32,7 +39,46 @@ Release  Commit       Change                                          Fresh-clon
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is commit ``f89e1c9``; later commits change documents and
+records only. Its ``make signoff`` synthesizes the sources, runs every
+layout stage to the final layout, then the floorplan, cell, clock and
+reset-path checks, the views with their arc, pin, abstract and insertion
+checks, the scan shift and four-state reset simulations of the final
+netlist and the equivalence proof, and then the whole sign-off of
+``signoff/dfdiv.toml``. The repository was cloned on 2026-12-22 into a new
+folder, with an empty build folder and an empty home folder, and ``make
+signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="-j 8"`` ran there from start to
+end in 70 minutes, with continuous integration running beside it on cores
+8 to 14.
+
+Its final DEF and synthesized netlist are byte-identical to those of layout
+run 27, which whole run 13 signed off. Every project check passed, with the
+figures of ``release15.rst``, section 5.1, and the sign-off command ended
+with exit 0 and SIGNOFF PASS: 29 checks passed, and frozen, antenna,
+rebuilt, levels and faults were not applicable. The record check compared
+all 19 figures with ``signoff.csv``, written by whole run 13, and passed.
+The project's row of ``signoff/pending`` (a 'tool:' row on the reset paths
+through the clears) names no check and changed no verdict. The verdict
+lines are in ``release15_signoff.txt``; the last read::
+
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS dfdiv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bench check timed its eight runs at 43 s in this run, over the 40 s
+that the command advises, with the two runs sharing the machine; whole run
+13, alone on it, gave 30.0 s.
+
+In a second fresh clone, of commit ``d50b8df`` (the same sources, flow and
+configuration, without the pending row), ``.ci/run`` passed in full with an
+empty home folder at eight threads on cores 8 to 14 (``THREADS=8
+CPUS=8-14``), in 73 minutes: six steps passed, none failed.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit ``2a8ee2d``. Its ``make signoff`` synthesizes the
@@ -53,10 +99,10 @@ fresh clone of the same commit with no home folder set, at six threads, in
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS dfdiv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.3 is commit ``c1cb945``. Its ``make signoff`` builds release 1.1
@@ -90,7 +136,7 @@ Its figures equal those of whole run 10: setup at SS +19.0 ps, hold at FF
 133, removed 81, moved and resized 0, nets rerouted 329. The bench check
 timed the eight runs at 59 s, with the test command running beside it.
 
-2.2 Own checks in the same run
+3.2 Own checks in the same run
 ------------------------------
 
 =========================  =================================================
@@ -114,10 +160,10 @@ full with an empty home folder (9 steps passed, 0 failed) in 52 minutes, at
 six threads on cores that the first clone did not use, while the first clone
 ran.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.2 is commit ``fdc7e07``. Its ``make signoff`` builds release 1.1,
@@ -149,7 +195,7 @@ Its figures equal those of whole run 9: setup at SS +19.4 ps, hold at FF
 +10.2 ps, 65,114 synthesized cells, power 32.38 mW, and the goals cells added
 663, removed 445, moved and resized 0, nets rerouted 1,756.
 
-3.2 Own checks in the same run
+4.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -178,7 +224,7 @@ for the patch (patch copy, register unit tests, the proofs on mutants 111,
 105 and 108-func and of the link state, and the overlapping-reset runs)
 passed with an empty home folder.
 
-3.3 Earlier build with the level flush
+4.3 Earlier build with the level flush
 --------------------------------------
 
 An earlier build of release 1.2, commit ``9183447``, carried a level flush
@@ -191,10 +237,10 @@ and patched DEFs were byte-identical to those of run 8, and its own checks,
 ``release12_first_signoff.txt``. It was replaced by the flush tag because its
 handshake was proved only for a ``reg_clk`` of two ``clk`` periods or more.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Run
+5.1 Run
 -------
 
 Release 1.1 is commit ``452c236``. The repository was cloned into a new
@@ -223,7 +269,7 @@ final DEF is byte-identical to that of run 7, its GDS has the same cells and
 shapes (``strmcmp``, exit 0), and its LEF abstract, netlist and three Liberty
 models are byte-identical to those built from the layout of run 7.
 
-4.2 Own checks in the same run
+5.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -245,10 +291,10 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Run
+6.1 Run
 -------
 
 Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
@@ -279,7 +325,7 @@ clone is byte-identical to that of run 5, its GDS has the same cells and
 shapes (``strmcmp``), and the LEF abstract and the three Liberty models are
 byte-identical to those built from the layout of run 5.
 
-5.2 Own checks in the same run
+6.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -303,7 +349,7 @@ branches (411 of 414). The mutants check caught 29 of 30 mutants and 17 of
 20 control mutants, with two further control mutants proved equivalent by the
 command.
 
-5.3 Liberty excerpts
+6.3 Liberty excerpts
 --------------------
 
 The models of the release 1.0 run were byte-identical to those built from

@@ -277,3 +277,11 @@ power 28.92 mW at TT (9.33 mW standard cells), decimal128 divide 70 cycles,
 IR drop 1.27 % (VDD), mutants 29 of 30 and 18 of 20 caught, line coverage
 99.6 %, and the bench's RTL runs 30.0 s. ``make report-power`` adds the
 classes up to the sign-off figure (``power_release15.txt``).
+
+5.3 Fresh clone
+---------------
+
+``make signoff`` in a fresh clone of the release commit ``f89e1c9`` rebuilt
+layout run 27 byte for byte and ended SIGNOFF PASS, 29 checks passed and 5
+not applicable, with the record check equal to whole run 13
+(``release.rst``, section 1).

@@ -35,11 +35,12 @@ signoff` rebuilds their layouts from an empty build folder. The lock now
 holds the exceptions vectors of release 1.5, so their lock check fails
 there (on `tests/cases/exceptions.vec`, and for releases 1.0 to 1.3 on
 `tb/dfdiv_tb.sv` too). `eco/` keeps the two patches as the record of
-releases 1.2 and 1.3.
+releases 1.2 and 1.3, outside the build and CI; their make targets run at
+commits `fdc7e07` and `c1cb945`. Release 1.5 has no ECO.
 
 | Release | Commit | Change | Fresh-clone `make signoff` |
 |---|---|---|---|
-| 1.5 | the commit that adds this row | exact subnormal quotients held at Etiny; reset pins bounded to the handshake outputs, `rst_n` beside `issue_ready`; outline at 63 %; `make signoff` runs every own check | not yet run |
+| 1.5 | `f89e1c9` | exact subnormal quotients held at Etiny; reset pins bounded to the handshake outputs, `rst_n` beside `issue_ready`; outline at 63 %; `make signoff` runs every own check | SIGNOFF PASS, 29 checks passed (record 19 of 19 equal to run 13), 5 not applicable, in 70 minutes (`runs/release.rst`) |
 | 1.4 | `2a8ee2d` | release 1.3's function from the rolled-up sources, laid out again behind release 1.3's abstract: clock gates for enable registers, threshold recovery, scan chains stitched along the clock leaves; standard-cell power 25.6% lower | SIGNOFF PASS, 29 checks passed (record 19 of 19 equal to run 11), 5 not applicable, in 84 minutes (`runs/release.rst`); the lock check now fails there |
 | 1.3 | `c1cb945` | issue and register handshake outputs held low over the whole reset span; coupling at asynchronous set and reset pins cured; as an ECO on release 1.2 | SIGNOFF PASS, 30 checks passed (record 18 of 18 equal to run 10), 4 not applicable (`runs/release.rst`); the lock check now fails there |
 | 1.2 | `fdc7e07` | register-port handshake re-linked by a toggled flush tag after either reset, as an ECO on release 1.1 | SIGNOFF PASS, 30 checks passed, 4 not applicable; the lock check now fails there |
@@ -113,7 +114,11 @@ The breakdown adds up to the sign-off figure of whole run 13 within 0.001 %.
 Release 1.5 is signed off: whole run 13 (`make signoff`, commit `750ee61`,
 on layout run 27) ended SIGNOFF PASS, 28 checks passed and 6 not applicable
 (frozen, antenna, rebuilt, levels, faults, and record, which the run wrote).
-A fresh-clone `make signoff` of the release commit has not yet been run.
+`make signoff` in a fresh clone of the release commit `f89e1c9`, with
+empty build and home folders, rebuilt the same layout byte for byte (DEF
+and synthesized netlist), passed every project check and ended SIGNOFF
+PASS, 29 checks passed (record 19 of 19 equal to run 13), 5 not applicable.
+Later commits change documents and records only.
 
 Closed in release 1.5:
 
@@ -218,10 +223,12 @@ its floorplan, cell, clock and reset-path checks, the sign-off command's early r
 its constraint, layout and slack checks, the hand-off views with their arc,
 pin, abstract and insertion checks, and the equivalence of the routed
 netlist with the RTL. `.ci/run` installs what it needs and calls this
-command. It has not yet been run on release 1.5 in a fresh clone; the
-last run of continuous integration on record, on commit `d3dc28f`, passed
-five of its six steps and failed the flow step at the pin check, which
-still expected `rst_n` on the south edge (mended in `bd7d7d4`).
+command. It passed in full (six steps) in a fresh clone of commit
+`d50b8df` (release 1.5's sources, flow and configuration, before the
+pending row) with no home folder set, at eight threads, in 73 minutes. The
+last run of continuous integration on record before it, on commit
+`d3dc28f`, failed the flow step at the pin check, which still expected
+`rst_n` on the south edge (mended in `bd7d7d4`).
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `recover`, `coupling` and `final`; each reruns only when the content
