@@ -51,7 +51,7 @@ module dfdiv #(
   logic rst;
   logic core_in_reset;
   logic reg_rst;
-  logic reg_in_reset;
+  (* keep *) logic reg_test_reset;
 
   dfdiv_reset_sync u_core_reset (
     .clk         (clk),
@@ -66,8 +66,15 @@ module dfdiv #(
     .rst_n_in    (reg_rst_n),
     .test_mode   (test_mode),
     .rst         (reg_rst),
-    .in_reset    (reg_in_reset)
+    .in_reset    ()
   );
+
+  // In test_mode either reset pin holds the register handshake low while it
+  // is low, as the bypassed span does for issue_ready. The net is kept, so
+  // that case analysis holds it at zero in mode func and no reset pin
+  // reaches reg_ack or reg_rdata through it. Merged into the gate after
+  // ack_reg, it left the timer a path through the merged gate.
+  assign reg_test_reset = test_mode && !(rst_n && reg_rst_n);
 
   // ==========================================================================
   // Issue
@@ -219,8 +226,8 @@ module dfdiv #(
   dfdiv_regport u_regport (
     .reg_clk         (reg_clk),
     .rst             (reg_rst),
-    .in_reset        (reg_in_reset),
     .core_in_reset   (core_in_reset),
+    .test_reset      (reg_test_reset),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -6,8 +6,8 @@
 module dfdiv_regport (
   input  logic        reg_clk,
   input  logic        rst,
-  input  logic        in_reset,
   input  logic        core_in_reset,
+  input  logic        test_reset,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -35,6 +35,7 @@ module dfdiv_regport (
   logic        core_reset_stage;
   logic        restart;
   logic        start;
+  logic        capture;
   logic        finish;
 
   // Link control
@@ -54,7 +55,8 @@ module dfdiv_regport (
   assign flush_open = hs_flush != hs_flushed;
   assign restart    = rst || core_reset_seen;
   assign start      = linked && !restart && reg_req && !hs_req && !ack_reg && !hs_ack;
-  assign finish     = hs_req && hs_ack && !restart;
+  assign capture    = hs_req && hs_ack;
+  assign finish     = capture && !restart;
 
   always_ff @(posedge reg_clk) begin
     if (restart) begin
@@ -90,15 +92,20 @@ module dfdiv_regport (
     end
   end
 
+  // Read data
+  // Loaded without the restart term, which the core reset flag can raise at
+  // any time, so that an acknowledge set at the same edge always finds the
+  // whole word loaded. hs_rdata is stable then, since the core changes it
+  // only after it has left reset.
   always_ff @(posedge reg_clk) begin
-    if (finish)
+    if (capture)
       rdata_reg <= hs_rdata;
   end
 
   // Core reset catcher
   // Set asynchronously while the core is in reset, up to the release of its
   // synchronous reset, and released through two reg_clk stages. Until then
-  // the port restarts at every edge, reg_ack is held low and the echo
+  // the port restarts at every edge, no access is acknowledged and the echo
   // synchronizer is held clear, since the core reset clears the echo.
   always_ff @(posedge reg_clk or posedge core_in_reset) begin
     if (core_in_reset) begin
@@ -110,11 +117,12 @@ module dfdiv_regport (
     end
   end
 
-  // Output gating
-  // The domain's reset span holds the acknowledge low from the pin's fall
-  // until the synchronous reset has been released, so that an access that
-  // finishes while a short pulse is still on its way is not acknowledged.
-  assign reg_ack   = ack_reg && !in_reset && !core_reset_seen;
+  // Outputs
+  // test_reset is zero in mode func, so that reg_ack and reg_rdata come from
+  // flops of reg_clk alone and a reset pin that falls at any time cannot
+  // change them apart. In test_mode the resets bypass their synchronizers,
+  // and each pin holds both low while it is low.
+  assign reg_ack   = ack_reg && !test_reset;
   assign reg_rdata = reg_ack ? rdata_reg : 32'd0;
 
 endmodule

@@ -42,7 +42,7 @@ module dfdiv_reset_sync (
 
   // Reset span
   // High from the pin's fall until the synchronous reset has been released.
-  // It gates the domain's handshake outputs and is read by the other clock.
+  // The core's span gates issue_ready and is read by the register clock.
   // For a pulse no shorter than the Interface's minimum, each of the three
   // stages falls at an edge of its own, so the span does not glitch.
   assign in_reset = test_mode ? !rst_n_in : !(release_stage2 && pipeline_stage1 && pipeline_stage2);

@@ -89,7 +89,7 @@ reason = "held constant while hs_ack is high and loaded only after the synchroni
 scheme = "other"
 from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1", "u_core_reset.pipeline_stage2"]
 to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
-reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port, holds reg_ack low and clears the echo synchronizer, changes only at reg_clk edges after the first"
+reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port and clears the echo synchronizer, changes only at reg_clk edges after the first; the read data register loads without it, so an acknowledge that the first edge of the span still sets finds the whole word loaded"
 
 # The paths from rst_n to the D pins of accept and issue_ready_reg are timed
 # by the functional constraints' bound from rst_n to clk, so they are no
