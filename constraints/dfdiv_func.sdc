@@ -113,20 +113,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # The core reset span gates issue_ready, and through transfer the D pins of
-# accept and issue_ready_reg. A core register beside rst_n lets the pin fall
-# within 51 ps of a clk edge, so it leads the next edge by 800 ps. The bound
-# counts the output budget of 426 ps, and the 26 ps of setup uncertainty,
-# which a maximum delay leaves out, are taken off it. The core's register
-# then sees issue_ready low at that edge with its setup kept, and accept and
+# accept and issue_ready_reg. rst_n enters on the south edge, far from
+# issue_ready, so its lead is longer than one clk period. A fall that leads
+# a clk edge by 1,000 ps is seen at that edge. The bound counts the output
+# budget of 426 ps, and the 26 ps of setup uncertainty, which a maximum
+# delay leaves out, are taken off it. The core's register then sees
+# issue_ready low at that edge with its setup kept, and accept and
 # issue_ready_reg see transfer low at the same edge.
-set_max_delay [expr {800 - 26}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-# The register span gates reg_ack and reg_rdata. Firmware drives reg_rst_n
-# from a register of reg_clk within the register port's input budget of 4 ns,
-# so the pin leads the next reg_clk edge by 6 ns. The bound counts the output
-# budget of 4 ns, less the uncertainty as above, so the firmware's register
-# sees both low at that edge with its setup kept.
-set_max_delay [expr {$register_period - 4000 - 26}] -ignore_clock_latency -from [get_ports reg_rst_n] \
-    -to [get_ports {reg_ack reg_rdata*}]
+set_max_delay [expr {1000 - 26}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Register port handshake

@@ -95,9 +95,7 @@ proc ports_like {pattern} {
     lsort -dictionary $names
 }
 
-# rst_n sits beside issue_ready, which its reset span gates, so that the
-# span reaches the port within the reset's lead (Interface, section Resets).
-set issue_pins [concat issue_valid issue_ready rst_n issue_opcode issue_format \
+set issue_pins [concat issue_valid issue_ready issue_opcode issue_format \
                     [ports_like issue_round_mode*] [ports_like issue_tag*] kill]
 set result_pins [concat result_valid [ports_like result_flags*] [ports_like result_tag*] \
                      result_table_error]
@@ -118,7 +116,7 @@ foreach pin $result_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Register, register reset and test pins on the south edge
+# Register, reset and test pins on the south edge
 # ----------------------------------------------------------------------------
 
 set scan_pins {}
@@ -127,7 +125,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 set south_pins [concat reg_clk reg_rst_n reg_req reg_write reg_ack \
                     [ports_like reg_addr*] [ports_like reg_wdata*] [ports_like reg_rdata*] \
-                    test_mode scan_en $scan_pins]
+                    rst_n test_mode scan_en $scan_pins]
 
 set first_track [track_at $m5_origin $m5_pitch [expr {$core_left + 2.0}]]
 set last_track  [track_at $m5_origin $m5_pitch [expr {$core_right - 2.0}]]

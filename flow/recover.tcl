@@ -109,14 +109,13 @@ proc on_clock_network {inst} {
     return 0
 }
 
-# The reset pins reach issue_ready, reg_ack and reg_rdata through the
-# synchronizers' clears and the core reset flag's set, whose arcs the timer
-# leaves unused, so the slack of those paths is not seen here. The cells
-# between the pins or those registers and the three ports keep their
-# flavour (the reset check times the paths on the final layout).
+# rst_n reaches issue_ready through the synchronizer's clear, whose arc the
+# timer leaves unused, so the slack of that path is not seen here. The cells
+# between the reset pins or those registers and the handshake ports keep
+# their flavour (the reset check times the paths on the final layout).
 set reset_starts [concat [get_ports {rst_n reg_rst_n}] \
-                      [get_pins -of_objects [get_cells {u_core_reset.release_stage* u_reg_reset.release_stage*
-                                                        u_regport.core_reset_seen*}] -filter "direction == output"]]
+                      [get_pins -of_objects [get_cells {u_core_reset.release_stage* u_reg_reset.release_stage*}] \
+                           -filter "direction == output"]]
 set reset_reach [dict create]
 foreach cell [get_fanout -from $reset_starts -flat -only_cells -trace_arcs all] {
     dict set reset_reach [get_full_name $cell] 1

@@ -112,14 +112,12 @@ check-pins: $(VIEWS_DIR)/dfdiv.lef
 # Pins and supply pins as released in 1.3 and 1.4: names, directions, order,
 # layers, shape sizes and die edges, and the operand A and result pairs on
 # one track. The outline follows the netlist at the starting utilization, so
-# the die size and the pin positions along each edge are not compared. rst_n
-# moved from the south edge to the west edge beside issue_ready. The
+# the die size and the pin positions along each edge are not compared. The
 # obstructions are left out, because they follow the cells of each layout.
 ABSTRACT_REFERENCE = tests/cases/abstract_release13.lef
-ABSTRACT_MOVED     = rst_n
 
 check-abstract: $(VIEWS_DIR)/dfdiv.lef
-	python3 scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE) --new-outline --moved $(ABSTRACT_MOVED)
+	python3 scripts/check_abstract.py $< --reference $(ABSTRACT_REFERENCE) --new-outline
 
 # Earliest and latest clock arrival of each model at clock slews of 10 ps,
 # 40 ps and the top of the range, with SS held to the guarded window

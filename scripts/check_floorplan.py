@@ -27,9 +27,9 @@ BITS = 128
 CHAINS = 12
 PLAIN_FLOPS = re.compile(r"sync_stage[12]|release_stage|pipeline_stage")
 
-WEST_PORTS = re.compile(r"^(issue_\w+|kill|rst_n|clk)(\[\d+\])?$")
+WEST_PORTS = re.compile(r"^(issue_\w+|kill|clk)(\[\d+\])?$")
 EAST_PORTS = re.compile(r"^result_\w+(\[\d+\])?$")
-SOUTH_PORTS = re.compile(r"^(reg_\w+|scan_\w+|test_mode)(\[\d+\])?$")
+SOUTH_PORTS = re.compile(r"^(reg_\w+|rst_n|scan_\w+|test_mode)(\[\d+\])?$")
 
 
 # ----------------------------------------------------------------------------
@@ -262,7 +262,7 @@ def check_pins(report, placed):
                and entry["y"] <= top_b)
            or (EAST_PORTS.match(name) and not name.startswith("result_data") and entry["y"] <= top_a)]
     report.result("control pins", not low,
-                  "below bit 127: %s" % " ".join(sorted(low)[:5]) if low else "issue, kill, rst_n and result controls north of bit 127")
+                  "below bit 127: %s" % " ".join(sorted(low)[:5]) if low else "issue, kill and result controls north of bit 127")
 
 
 def check_srams(report, placed, macros, settings):

@@ -16,9 +16,9 @@ EPSILON = 1e-6
 
 # Edge and layer of each port, as flow/pins.tcl places them
 EDGES = (
-    ("west", "M4", re.compile(r"^(issue_\w+|kill|rst_n|clk)(\[\d+\])?$")),
+    ("west", "M4", re.compile(r"^(issue_\w+|kill|clk)(\[\d+\])?$")),
     ("east", "M4", re.compile(r"^result_\w+(\[\d+\])?$")),
-    ("south", "M5", re.compile(r"^(reg_\w+|test_mode|scan_\w+)(\[\d+\])?$")),
+    ("south", "M5", re.compile(r"^(reg_\w+|rst_n|test_mode|scan_\w+)(\[\d+\])?$")),
 )
 
 
