@@ -25,12 +25,14 @@ export CLOCK_SDC              = $(PROJECT_DIR)/constraints/dfdiv_func.sdc
 # whose delay table reaches down to that load, and the last clk stage,
 # which drives the tree, is a BUFx24. The reg_clk stages stand apart for the
 # same reason. Both trunks set the insertion delay near the middle of its
-# window. The clock gates for enable registers made the register tree about
-# 12 ps deeper, so the first clk stage is SLVT. reg_clk's trunk is one stage
-# shorter, and the tree stage adds stages behind it as reg_clk's tree needs.
+# window. With an SLVT first stage, the earliest register of clk lay at
+# 301.3 ps for a pin slew of 10 ps, below the 305 ps to which the trees are
+# built, so the first stage is RVT, which adds about 12 ps. reg_clk's trunk
+# is one stage shorter, and the tree stage adds stages behind it as reg_clk's
+# tree needs.
 export CLOCK_TREE_CELL        = BUFx12_ASAP7_75t_R
 export CLK_ROOT_CELL          = BUFx3_ASAP7_75t_SL
-export CLK_TRUNK_CELLS        = BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CLK_TRUNK_CELLS        = BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export REG_CLK_ROOT_CELL      = BUFx3_ASAP7_75t_SL
 export REG_CLK_TRUNK_CELLS    = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export REG_CLK_TRUNK_PITCH    = 13.0
