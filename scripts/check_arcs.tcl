@@ -37,6 +37,10 @@ set ::clock_tree_built 1
 need_file $::env(ARCS_SDC)
 read_sdc $::env(ARCS_SDC)
 
+# The reset pins' paths in mode func run through the synchronizers' clears,
+# so flat timing uses those arcs, as the model writer does.
+set sta_preset_clear_arcs_enabled 1
+
 # The model leaves uncertainty to the integrating design.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
