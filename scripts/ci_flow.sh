@@ -48,7 +48,7 @@ signoff run signoff/dfdiv.toml --early build/place/dfdiv_placed.def -j "$THREADS
 # every corner in both modes, on the final layout. Unconstrained endpoints and
 # constraints that match nothing are judged by the early run above, because
 # the constraint audit of the routed layout takes over half an hour. A miss
-# that signoff/pending lists leaves the verdict OPEN.
+# that tb/pending lists leaves the verdict OPEN.
 signoff run signoff/dfdiv.toml --only placement,macros,grid,routing,slack \
     -j "$THREADS" --out build/signoff/ci || status=1
 make check-clocks || status=1
