@@ -187,7 +187,8 @@ COUPLING_DIR = $(BUILD)/coupling
 
 recover: $(RECOVER_DIR)/5_route.odb
 
-RECOVER_SETTINGS = RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_HOLD_MARGIN=$(RECOVER_HOLD_MARGIN)
+RECOVER_SETTINGS = RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
+                   RECOVER_SLEW_MARGIN=$(RECOVER_SLEW_MARGIN)
 
 $(eval $(call stamp,recover,$(ECO_DIR)/5_route.odb $(ECO_DIR)/5_route.sdc flow/post_route.mk flow/recover.tcl \
                             constraints/dfdiv_func.sdc,$(RECOVER_SETTINGS)))

@@ -13,6 +13,10 @@
 RECOVER_SETUP_MARGIN ?= 20
 RECOVER_HOLD_MARGIN  ?= 5
 
+# A swap stands only where every pin that the cell drives keeps its slew 10 %
+# under the limit, the margin by which the ECO stage judges design rules.
+RECOVER_SLEW_MARGIN  ?= 10
+
 # ----------------------------------------------------------------------------
 # Coupling at asynchronous set and reset pins
 # ----------------------------------------------------------------------------

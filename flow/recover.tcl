@@ -280,6 +280,66 @@ for {set round 0} {$round < 100 && [worst_slack -max] < $setup_floor} {incr roun
 puts [format "Recovery take-back: %d swaps taken back in %d rounds" $taken $round]
 report_pass "after take-back"
 
+# ----------------------------------------------------------------------------
+# Slew guard
+# ----------------------------------------------------------------------------
+
+# A slower flavour also slows the edges that a cell drives, which the swaps
+# above do not judge. A swap whose cell drives a pin over the slew limit,
+# less the margin, is taken back. As in the ECO stage, the mode's case
+# analysis is lifted while slews are read, because sign-off also judges the
+# nets that it holds constant.
+set held {}
+set sdc_file [open $::env(RECOVER_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+(.+)$} $line -> value pins]} {
+        lappend held $value $pins
+    }
+}
+close $sdc_file
+
+proc driven_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set pin [get_pins -quiet [plain_name "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+            if {$pin ne "" && [get_property $pin slew_max] > $worst} {
+                set worst [get_property $pin slew_max]
+            }
+        }
+    }
+    return $worst
+}
+
+foreach {value pins} $held {
+    unset_case_analysis [uplevel #0 [list subst $pins]]
+}
+set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $::env(RECOVER_SLEW_MARGIN) / 100.0)}]
+set slew_taken 0
+for {set round 0} {$round < 5} {incr round} {
+    set over {}
+    dict for {name entry} $::first_master {
+        if {[driven_slew [lindex $entry 0]] > $slew_limit} {
+            lappend over $name
+        }
+    }
+    if {![llength $over]} {
+        break
+    }
+    foreach name $over {
+        take_back $name
+        incr slew_taken
+    }
+}
+foreach {value pins} $held {
+    set_case_analysis $value [uplevel #0 [list subst $pins]]
+}
+puts [format "Recovery slew guard: %d swaps taken back, limit %.1f ps" $slew_taken $slew_limit]
+report_pass "after slew guard"
+
 # Slower cells only delay the early paths through them, but the smaller
 # input loads can speed up a neighbour. Hold is repaired again if it fell
 # below zero, with new routes for the added cells.
