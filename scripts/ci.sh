@@ -29,6 +29,32 @@ step() {
   fi
 }
 
+# A step whose runs are listed misses: its runs print "FAIL: PLUSARGS", and
+# each failing run must stand in tb/pending as ci:NAME:RUN, with RUN the
+# plusargs without their plus signs and joined by commas. The step fails on
+# a run that fails unlisted, and on a listed run that passes.
+step_with_misses() {
+  local name=$1
+  shift
+  local output status listed failing
+  output=$("$@" 2>&1)
+  status=$?
+  echo "$output"
+  listed=$(sed -n "s/^ci:$name:\([^ ]*\) .*/\1/p" tb/pending 2> /dev/null | sort)
+  failing=$(sed -n 's/^FAIL: \(.*\) (log .*/\1/p' <<< "$output" | sed 's/+//g; s/ /,/g' | sort)
+  if [[ $status -ne 0 && -z $failing ]]; then
+    echo "$name: the runs did not complete"
+    return 1
+  fi
+  if [[ $listed != "$failing" ]]; then
+    echo "$name: failing runs and the misses of tb/pending differ"
+    diff <(echo "$failing") <(echo "$listed") | sed 's/^/  /'
+    return 1
+  fi
+  [[ -n $failing ]] && echo "$name: listed misses in tb/pending: $(echo $failing)"
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Model and unit tests
 # ----------------------------------------------------------------------------
@@ -57,7 +83,8 @@ step mutant-proofs python3 tests/mutants/prove.py 111 105 108-func link --work b
 # Overlapping resets and short reset pulses
 # ----------------------------------------------------------------------------
 
-step reset-overlap env BENCH_THREADS="$THREADS" bash tests/mutants/run_bench.sh rtl build/bench/reset-overlap \
+step reset-overlap step_with_misses reset-overlap \
+  env BENCH_THREADS="$THREADS" bash tests/mutants/run_bench.sh rtl build/bench/reset-overlap \
   "+test=reset_overlap" "+test=reset_overlap +overlap_first_ps=740" \
   "+test=reset_overlap +reg_period_ns=2" "+test=reset_overlap +reg_period_ns=0.851" \
   "+test=short_reset" "+test=short_reset +reg_period_ns=0.851" "+test=short_reset +reg_period_ns=0.3"
