@@ -35,7 +35,7 @@ module regs_harness (
   logic core_rst;
   logic core_in_reset;
   logic reg_rst;
-  logic reg_in_reset;
+  logic reg_test_reset;
 
   dfdiv_reset_sync u_core_reset (
     .clk         (clk),
@@ -50,8 +50,10 @@ module regs_harness (
     .rst_n_in    (reg_rst_n),
     .test_mode   (test_mode),
     .rst         (reg_rst),
-    .in_reset    (reg_in_reset)
+    .in_reset    ()
   );
+
+  assign reg_test_reset = test_mode && !(rst_n && reg_rst_n);
 
   // Register domain
   logic        hs_req;
@@ -71,8 +73,8 @@ module regs_harness (
   dfdiv_regport u_regport (
     .reg_clk         (reg_clk),
     .rst             (reg_rst),
-    .in_reset        (reg_in_reset),
     .core_in_reset   (core_in_reset),
+    .test_reset      (reg_test_reset),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -125,17 +125,49 @@ module regs_tb;
       parity_errors_model = data[15:0];
   endfunction
 
-  // Core reset clears these registers at the moment it is asserted.
+  // Core reset clears these registers at the moment it is asserted. Their
+  // values from before are kept for an access that was performed before the
+  // reset and is acknowledged after the fall.
+  time         core_fall_time      = 0;
+  logic        enable_at_fall      = 1'b0;
+  logic [15:0] parity_errors_at_fall = '0;
+
   always @(negedge rst_n) begin
-    enable_model        = 1'b0;
-    parity_errors_model = '0;
+    core_fall_time        = $time;
+    enable_at_fall        = enable_model;
+    parity_errors_at_fall = parity_errors_model;
+    enable_model          = 1'b0;
+    parity_errors_model   = '0;
   end
+
+  // An access acknowledged within three reg_clk cycles of a fall of rst_n
+  // that came after its request was performed before the core reset, since
+  // the register domain sees that reset at the first or second edge.
+  function automatic bit before_core_reset(input time request_time, input time ack_time);
+    return core_fall_time > request_time && ack_time - core_fall_time < 3 * REG_PERIOD;
+  endfunction
+
+  function automatic logic [31:0] model_read_at(input logic [13:0] address, input bit before_reset);
+    if (before_reset && address == 14'h0000)
+      return {31'd0, enable_at_fall};
+    if (before_reset && address == 14'h0002)
+      return {16'd0, parity_errors_at_fall};
+    return model_read(address);
+  endfunction
 
   // ==========================================================================
   // Register port monitor
   // ==========================================================================
 
   logic ack_last = 1'b0;
+
+  // Edges of reg_clk at which each reset pin has been sampled low in a row.
+  // The register domain sees a fall of reg_rst_n when its synchronous reset
+  // takes effect, at the third or fourth such edge, and a fall of rst_n at
+  // the first or second, and an acknowledge set before then completes at
+  // the next edge.
+  int reg_low_edges  = 0;
+  int core_low_edges = 0;
 
   always @(reg_sample) begin
     if (reg_ack && !reg_req) begin
@@ -150,12 +182,14 @@ module regs_tb;
       $error("reg_rdata %h outside reg_ack at %0t", reg_rdata, $time);
       errors++;
     end
-    if (reg_ack && !reg_rst_n) begin
-      $error("reg_ack while reg_rst_n is asserted at %0t", $time);
+    reg_low_edges  = reg_rst_n ? 0 : reg_low_edges + 1;
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    if (reg_ack && reg_low_edges > 4) begin
+      $error("reg_ack after the register domain has seen reg_rst_n at %0t", $time);
       errors++;
     end
-    if (reg_ack && !rst_n) begin
-      $error("reg_ack while rst_n is asserted at %0t", $time);
+    if (reg_ack && core_low_edges > 2) begin
+      $error("reg_ack after the register domain has seen rst_n at %0t", $time);
       errors++;
     end
     ack_last = reg_ack;
@@ -193,9 +227,13 @@ module regs_tb;
 
   // Called just after a reg_clk edge. reg_req is left high, so the caller
   // either starts the next transfer at once or calls reg_idle.
+  bit last_before_reset;
+
   task automatic reg_transfer(input bit write, input logic [13:0] address,
                               input logic [31:0] data, output logic [31:0] rdata);
-    int waited = 0;
+    int  waited       = 0;
+    time request_time = $time;
+    time ack_time;
     reg_req   <= 1'b1;
     reg_write <= write;
     reg_addr  <= address;
@@ -205,6 +243,7 @@ module regs_tb;
       @(reg_sample);
       ack_seen = reg_ack;
       rdata    = reg_rdata;
+      ack_time = $time;
       reg_edge();
       if (ack_seen)
         break;
@@ -217,8 +256,13 @@ module regs_tb;
       end
     end
     transfers++;
-    if (write)
+    last_before_reset = before_core_reset(request_time, ack_time);
+    if (write && last_before_reset) begin
+      if (is_table(address))
+        model_write(address, data);
+    end else if (write) begin
       model_write(address, data);
+    end
   endtask
 
   task automatic reg_idle();
@@ -241,7 +285,7 @@ module regs_tb;
     logic [31:0] expected;
     reg_transfer(1'b0, address, 32'd0, data);
     reg_idle();
-    expected = model_read(address);
+    expected = model_read_at(address, last_before_reset);
     if (data !== expected) begin
       $error("read %h gave %h, expected %h at %0t", address, data, expected, $time);
       errors++;
@@ -567,9 +611,9 @@ module regs_tb;
           end
           if (k % 4 == 3) begin
             reg_transfer(1'b0, address, 32'd0, ignored);
-            if (ignored !== model_read(address)) begin
+            if (ignored !== model_read_at(address, last_before_reset)) begin
               $error("trial %0d read %h gave %h, expected %h", trial, address, ignored,
-                     model_read(address));
+                     model_read_at(address, last_before_reset));
               errors++;
             end
           end else begin
