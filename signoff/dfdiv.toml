@@ -91,9 +91,12 @@ from   = ["rst_n", "u_core_reset.release_stage2", "u_core_reset.pipeline_stage1"
 to     = ["u_regport.core_reset_stage", "u_regport.core_reset_seen"]
 reason = "the core's reset span, from the fall of rst_n to the release of the core's synchronous reset, sets these reg_clk flags asynchronously and is released through the two of them; the span is an OR of the pin and three clk flops that fall at different edges, so it has no glitch, and the second flag, which restarts the port and clears the echo synchronizer, changes only at reg_clk edges after the first; the read data register loads without it, so an acknowledge that the first edge of the span still sets finds the whole word loaded"
 
-# The paths from rst_n to the D pins of accept and issue_ready_reg are timed
-# by the functional constraints' bound from rst_n to clk, so they are no
-# crossing.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["accept", "issue_ready_reg"]
+modes  = ["func"]
+reason = "rst_n is driven by a register of clk and bounded to clk at 974 ps, a lead of 1,000 ps that spans more than one period, so the core reset span can reach the D pins of accept and issue_ready_reg, through transfer, close to the first edge after the fall; whatever they take there, the synchronous reset clears both two or three edges later, before an operation accepted then can return a result, and issue_ready stays low through the span"
 
 # ----------------------------------------------------------------------------
 # Scan
