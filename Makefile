@@ -325,7 +325,7 @@ report-cells: $(SYNTH_DIR)/dfdiv.v $(FINAL_DIR)/dfdiv_final.def
 # The final layout with its cells coloured by unit, as committed in
 # doc/figures
 picture: $(FINAL_DIR)/dfdiv_final.def
-	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=doc/figures/layout_release15.png
+	klayout -zz -r scripts/layout_picture.py -rd layout=$< -rd png=doc/figures/layout_release16.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) \
