@@ -21,9 +21,9 @@ Ports
 
 The macro has the ports listed below. An input with a clock in the table is
 sampled on the rising edge of that clock, and each output except ``scan_out``
-comes from a register. ``issue_ready``, ``reg_ack`` and ``reg_rdata`` are
-gated after their registers by the resets of section 5. A decimal64 operand uses bits 63 to 0 of its port, and
-bits 127 to 64 are ignored.
+comes from a register. ``issue_ready`` is gated after its register by the
+core reset of section 5. A decimal64 operand uses bits 63 to 0 of its port,
+and bits 127 to 64 are ignored.
 
 ======================  ===  =====  =======  ====================================================
 Port                    Dir  Width  Clock    Function
@@ -364,51 +364,55 @@ counts one.
 Resets
 ========
 
-Each domain enters reset when its reset pin falls. ``issue_ready`` falls with
-``rst_n``, and ``reg_ack`` and ``reg_rdata`` fall to zero with ``reg_rst_n``,
-without waiting for a clock edge. Each stays low until its domain leaves
-reset, however short the pulse, so no issue transfer completes and no
-register access is acknowledged in between. The synchronous reset of the
-domain takes effect at the third edge of its clock after the pin falls, or the
-fourth when the pin falls close to an edge. Until then the domain otherwise
-runs on.
+Each domain enters reset when its reset pin falls. The synchronous reset of
+the domain takes effect at the third edge of its clock after the fall, or
+the fourth when the pin falls close to an edge, and the domain runs on until
+then. A domain leaves reset at the fourth edge of its clock after its pin
+rises, or the fifth when the pin rises close to an edge. A pulse that no
+clock edge samples low, because it falls and rises between two edges, resets
+its domain in full, as a longer one does. Each reset pin is held low for at
+least 0.5 ns, which covers the minimum pulse width of the synchronizer
+flops' reset pin at the slow corner with margin.
 
-The fall reaches the handshake outputs after a delay, so an edge sees them
-low when the pin falls early enough before it. The table below gives that
-lead, with the output budget of the capturing register included (Integration
-note, section Port budgets), and the delay from pin to port at the slow
-corner on the layout of release 1.5 (layout run 27), through the
-synchronizer's clear (``make check-resets``).
+The handshake outputs follow the rules below in mode func.
 
-=============  ==========================  ====================  ==================
-Pin            Outputs                     Lead before the edge  Pin to port, SS
-=============  ==========================  ====================  ==================
-``rst_n``      ``issue_ready``             800 ps (``clk``)      295.9 ps
-``reg_rst_n``  ``reg_ack``, ``reg_rdata``  6 ns (``reg_clk``)    335.8 ps, 445.5 ps
-``rst_n``      ``reg_ack``, ``reg_rdata``  6 ns (``reg_clk``)    642.7 ps, 752.4 ps
-=============  ==========================  ====================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-The sign-off command times the reset pins through the gate by which
-``test_mode`` bypasses the span, and not through the clears: 178.3 ps from
-``rst_n`` to ``issue_ready``, and 198.9 ps and 305.6 ps from ``reg_rst_n`` to
-``reg_ack`` and ``reg_rdata`` (whole run 13), within the same bounds. It
-gives no figure from ``rst_n`` to the register port.
+   * - Output
+     - Rule
+   * - ``issue_ready``
+     - Falls with ``rst_n``, without waiting for a clock edge, and stays low
+       until the core domain has left reset and ENABLE is set again. A
+       ``clk`` edge that the fall leads by 1,000 ps or more sees
+       ``issue_ready`` low, with the output budget of the capturing register
+       included (Integration note, section Port budgets), and no issue
+       transfer completes at it or at any later edge until then.
+   * - ``reg_ack``, ``reg_rdata``
+     - Come from registers of ``reg_clk`` alone, so a reset pin changes them
+       only at ``reg_clk`` edges, whatever its phase to ``reg_clk``. An
+       access completes with its full read data or is not acknowledged. The
+       register domain sees a fall of ``reg_rst_n`` at the edge at which its
+       synchronous reset takes effect, and a fall of ``rst_n`` at the first
+       ``reg_clk`` edge after it, or the second when the fall is close to an
+       edge. From that edge no ``reg_ack`` rises until both domains have
+       left reset and the port has re-linked. A ``reg_ack`` that is already
+       high completes its access at that edge. After power-up both are
+       unknown until the register domain's synchronous reset has taken
+       effect, so a requester ignores them while ``reg_rst_n`` is first held
+       low.
 
-A core register of ``clk`` beside ``rst_n`` that lets the pin fall within
-51 ps of its edge therefore has ``issue_ready`` low at the next edge, with its
-setup kept. A fall closer to an edge than the lead may be seen at that edge or
-only at the next. An operation transferred at that edge is dropped and
-returns no result. An access acknowledged at that edge completes before the
-reset, but a read may then return some bits of ``reg_rdata`` as zero, because
-they fall after ``reg_ack``. ``rst_n`` is asynchronous to ``reg_clk``, so at
-the register port this case is common.
+``rst_n`` is driven by a register of ``clk``. For a fall launched at edge k
+that reaches the pin within 702 ps, edge k + 2 is the first that is sure to
+see ``issue_ready`` low. Edge k + 1 may see it high or low, and an operation
+transferred at edge k + 1 is dropped and returns no result. The delay from
+``rst_n`` through the core synchronizer's clear to ``issue_ready`` is
+463.5 ps at the slow corner on the layout of release 1.6 (layout run 31,
+``make check-resets``), within the 548 ps that the lead leaves after the
+output budget.
 
-A domain leaves reset at the fourth edge of its clock after its pin rises, or
-the fifth when the pin rises close to an edge. A pulse that no clock edge
-samples low, because it falls and rises between two edges, resets its domain
-in full, as a longer one does. Each reset pin is held low for at least 0.5 ns,
-which covers the minimum pulse width of the synchronizer flops' reset pin at
-the slow corner with margin. The effect of each reset is given below.
+The effect of each reset is given below.
 
 .. list-table::
    :header-rows: 1
@@ -422,34 +426,35 @@ the slow corner with margin. The effect of each reset is given below.
        whose ``result_valid`` rises before the synchronous reset takes effect
        is complete and correct. The result outputs then read zero, and
        ENABLE and PARITY_ERRORS are cleared. The tables keep their contents.
-       The register port acknowledges nothing while the core domain is in
-       reset. An access in progress when ``rst_n`` falls is acknowledged
-       once, either before the register domain sees the core reset or after
-       the core leaves reset.
+       An access in progress when ``rst_n`` falls is acknowledged once,
+       either before the register domain sees the core reset or after the
+       core leaves reset.
      - ``issue_ready`` stays low until firmware sets ENABLE, and an issue is
        not accepted. A register request held during the reset is performed
        and acknowledged once.
    * - ``reg_rst_n`` alone
      - The core domain, the tables and the operation in flight are not
-       affected, and the result is returned. An access that is in progress
-       is not acknowledged, unless the pin falls within the lead before the
-       edge of its acknowledge, and it may or may not have been performed.
-     - A request made in the first cycle is performed and acknowledged
-       once. The issue port is not affected.
+       affected, and the result is returned. An access in progress
+       completes if its ``reg_ack`` rises before the register domain sees
+       the reset. Otherwise it is not acknowledged before the domain leaves
+       reset, and it may or may not have been performed.
+     - A request held through the reset, or made in the first cycle, is
+       performed and acknowledged once. The issue port is not affected.
    * - both
-     - An access in progress when ``reg_rst_n`` falls is not acknowledged,
-       unless the pin falls within the lead before the edge of its
-       acknowledge. If ``rst_n`` falls before the register domain's synchronous reset
-       takes effect, the access may also be performed after the core leaves
-       reset.
+     - An access in progress when ``reg_rst_n`` falls completes before the
+       reset only as for ``reg_rst_n`` alone. If ``rst_n`` falls before the
+       register domain's synchronous reset takes effect, the access may also
+       be performed after the core leaves reset.
      - As for ``rst_n`` alone.
 
-In ``test_mode`` the synchronizers are bypassed, and each domain is in reset
-while its pin is low. A pulse that no clock edge samples then resets no
-register and only holds ``issue_ready``, or ``reg_ack`` and ``reg_rdata``,
-low while the pin is low, and the reset pins change away from clock edges.
-With ``test_mode`` at 1 and ``scan_en`` at 0 the ports work as in functional
-use, apart from the resets.
+In ``test_mode`` the synchronizers are bypassed, each domain is in reset
+while its pin is low, and the reset pins change away from clock edges.
+Either pin then holds ``reg_ack`` and ``reg_rdata`` low while it is low, as
+``rst_n`` holds ``issue_ready`` low. A pulse that no clock edge samples
+resets no register of its domain. A pulse of ``rst_n`` still makes the
+register port re-link, and a request held through it is then performed and
+acknowledged once. With ``test_mode`` at 1 and ``scan_en`` at 0 the ports
+work as in functional use, apart from the resets.
 
 Both ports keep these outcomes for any order, length and overlap of the two
 reset pulses of at least the minimum width, including pulses that contain no

@@ -89,16 +89,16 @@ Result      result_valid, result_data, result_flags, result_tag,   clk       eas
             result_table_error
 Register    reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      reg_clk   south
             reg_wdata, reg_ack, reg_rdata
-Reset       rst_n                                                  async     west
+Reset       rst_n                                                  async     south
 Test        scan_en, test_mode, scan_in, scan_out                            south
 ==========  =====================================================  ========  =====
 
 Operand-A bit i and result bit i are placed on the same M4 track, with bit 0
 at the south end and bit 127 at the north end. Operand-B bit i takes the next
-pin slot above operand-A bit i. The other issue pins, ``rst_n`` and ``kill``
-sit at the north end of the west edge, with ``rst_n`` beside ``issue_ready``,
-which its reset span gates, and the other result pins at the north end of the
-east edge. Pins on the west and east edges are on M4, and pins on the south
+pin slot above operand-A bit i. The other issue pins and ``kill`` sit at the
+north end of the west edge, and the other result pins at the north end of the
+east edge. ``rst_n`` lies on the south edge between the register and the test
+pins. Pins on the west and east edges are on M4, and pins on the south
 edge are on M5. The north edge carries no pins.
 
 ===========================
@@ -141,17 +141,22 @@ They therefore see the reset at the same edge, and the pipeline nets are
 timed. Synchronous resets are used because no ASAP7 scan flop has an
 asynchronous one.
 
-The reset span of each domain, high from the pin's fall until the pipeline
-has released ``rst``, gates only ``issue_ready`` in the core domain and
-``reg_ack`` and ``reg_rdata`` in the register domain. It is the NOR of the
-second synchronizer flop and the two pipeline flops, so it is set
-asynchronously by the pin and cleared at a clock edge. It is applied after
-their registers, so that no transfer completes and no access is acknowledged
+The core reset span, high from the fall of ``rst_n`` until the pipeline has
+released ``rst``, gates ``issue_ready`` after its register. It is the NOR of
+the second synchronizer flop and the two pipeline flops, so it is set
+asynchronously by the pin and cleared at a clock edge. No transfer completes
 from the pin's fall until the synchronous reset is released, even after a
 pulse that no clock edge samples low, when the synchronizer is released one
-edge before ``rst`` takes effect. The core's span also sets the register
-port's core reset catcher. In ``test_mode`` the synchronizer and the pipeline
-are bypassed and the pin drives the reset and the span directly.
+edge before ``rst`` takes effect. The span also sets the register port's core
+reset catcher.
+
+``reg_ack`` and ``reg_rdata`` come from registers of ``reg_clk`` alone in
+mode func, and no reset pin reaches them without passing such a register.
+A reset pin that falls near a ``reg_clk`` edge therefore cannot change them
+apart, and a requester sees either a complete access or none. The register
+domain's span is not used. In ``test_mode`` the synchronizers and pipelines
+are bypassed, each pin drives its domain's reset and span directly, and
+either pin clears the acknowledge register asynchronously while it is low.
 
 Datapath registers have no reset, except the result registers, which reset to
 zero. A clock gate in front of a reset register has its enable ORed with
@@ -193,8 +198,13 @@ from the fall of ``rst_n`` to the release of the core's synchronous reset, and
 released through two ``reg_clk`` stages. The span is the OR of the pin and the
 three flops of the core's reset synchronizer and pipeline, which fall at
 different edges, so it has no glitch. While the flag is set, the port restarts
-at every edge, ``reg_ack`` is held low and the echo synchronizer is held clear,
-so that the register side sees only echoes made after the core reset.
+at every edge, sets no acknowledge and holds the echo synchronizer clear, so
+that the register side sees only echoes made after the core reset. The read
+data register loads whenever the request and the synchronized acknowledge are
+both high, without the flag. The flag can rise at any time, and an
+acknowledge that its first edge still sets then finds the whole word loaded,
+while ``hs_rdata`` is stable, because the core changes it only after it has
+left reset.
 
 A proof over all reset sequences with ``reg_clk`` free in every step and
 ``test_mode`` at 0 shows that every acknowledged read returns its own word. A
@@ -402,7 +412,7 @@ Multiples, selects, tree, accumulator, adder   centre, west to east, most of the
 Round, incrementer, pack, result registers     east strip
 SRAMs, seed logic, exponent path, sequencer    north strip, above the top digits
 Register port and its synchronizers            south strip, by the register pins
-Core reset synchronizer                        north end of the west strip, by rst_n
+Core reset synchronizer                        west strip, below the issue controls
 =============================================  ========================================
 
 SRAM row
@@ -556,8 +566,7 @@ Ports
 The port budgets count from the mean clock arrival at the registers. Issue and
 ``kill`` inputs go straight into a register at the west edge, and result
 outputs come straight from a register at their edge. ``issue_ready`` comes
-from its register through the gate of the core's reset span, whose three
-flops lie beside that register. The
+from its register through the gate of the core's reset span. The
 port register can lie 30 ps from the mean arrival, on the side that shortens
 the path. The delays and the time left inside the macro are given below.
 
@@ -584,7 +593,10 @@ The reset nets from the synchronizers and the handshake crossings carry a
 ``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``. Hold
 has no meaning on an asynchronous crossing, and the maximum delay keeps the
 held request data settled before the synchronized request is seen. There is no
-multicycle path and no clock group.
+multicycle path and no clock group. ``rst_n`` enters on the south edge, far
+from ``issue_ready``, and carries a bound of 974 ps to the endpoints of
+``clk``, which is its lead of 1,000 ps (Interface, section Resets) less the
+setup uncertainty.
 
 =====================
 Release 1.2 change
