@@ -39,7 +39,12 @@ from a reading of the release 1.4 power plan (Specification, section Release
 1.4 change), its breakdown and the lever scripts, before the release's
 layout ran. R8-1 to R8-8 come from a reading of the reset leads of release
 1.5 (constraints, the move of ``rst_n`` and the Interface's text), given a
-trial layout, before the release layout ran. The table below
+trial layout, before the release layout ran. R9-3 to R9-7 come from a
+reading of the release 1.6 change (the RTL, the constraints and the
+Interface's text), given the RTL and its first layout, before the release
+layout ran, with two questions settled in a scratch simulation. R9-1, R9-2,
+R9-8 and R9-9 come from the change's own proofs, checks and sign-off runs.
+The table below
 gives each finding with its severity, its fix or the reason for none, and the
 test or run that covers it.
 
@@ -527,10 +532,11 @@ test or run that covers it.
        and ``rst_n`` falling 1,719 ps before an acknowledge edge, a read is
        acknowledged with bit 29 cleared. ``rst_n`` has no phase to
        ``reg_clk``, so no lead rules it out.
-     - None in this release, which changes no RTL for it. The Interface
-       states that a read acknowledged within the lead may return bits as
-       zero.
-     - Not covered by a run.
+     - Release 1.5 changed no RTL for it. From release 1.6 ``reg_ack``
+       and ``reg_rdata`` come from flops of ``reg_clk`` alone in mode func,
+       and the read data register loads without the restart term (R9-1).
+     - ``make check-resets`` (no path from a reset pin to the register
+       port).
    * - R8-2
      - medium
      - A maximum delay leaves out the clock uncertainty, so a bound of
@@ -546,8 +552,8 @@ test or run that covers it.
        through the clear, and no path from ``rst_n`` to ``reg_ack``. The
        Liberty models carry the bypass arc.
      - ``make check-resets`` times the pins through the clears, and the
-       Interface gives its figures. The Integration note lists the models'
-       reset arcs.
+       Interface gives its figures. From release 1.6 the models and the arc
+       check's flat timing use the clear and set arcs.
      - ``make check-resets``, ``make check-arcs``.
    * - R8-4
      - low
@@ -583,6 +589,82 @@ test or run that covers it.
        common at the register port.
      - Reworded.
      - Interface, section Resets.
+   * - R9-1
+     - high
+     - With the core reset flag passed through a two-stage synchronizer
+       before it restarts the port, an echo of the flush tag from before a
+       core reset let the port link while the core still answered a
+       withdrawn table request, and the core rewrote ``hs_rdata`` at the
+       edge at which the port took it in (proof traces of 89 and 41 steps).
+     - The flag stays asynchronous and restarts the port at the first
+       edge. The read data register loads on request and synchronized
+       acknowledge alone, so an acknowledge set as the flag rises finds the
+       whole word loaded.
+     - Proofs ``108-func`` and ``link``.
+   * - R9-2
+     - medium
+     - The test-mode hold of ``reg_ack``, gated after ``ack_reg``, was
+       merged by synthesis into an AO32 with ``ack_reg`` that case analysis
+       does not reduce, and the timer found ``rst_n`` to ``reg_rdata[16]``
+       in 398.9 ps in mode func.
+     - The hold net is kept through synthesis, so case analysis holds it at
+       zero.
+     - ``make check-resets``.
+   * - R9-3
+     - medium
+     - Clearing ``ack_reg`` asynchronously in ``test_mode`` took it off the
+       scan chains (chain 11 of 72 flops), against the rule that no scan
+       flop has an asynchronous reset.
+     - ``ack_reg`` stays a scan flop, with the hold gated after it (R9-2).
+     - ``make check-floorplan`` (chains).
+   * - R9-4
+     - medium
+     - The Integration note still gave leads of 800 ps and 6 ns and put
+       ``rst_n`` on the west edge. A core register letting ``rst_n`` fall
+       51 ps after edge k would expect ``issue_ready`` low at k + 1.
+     - Pin map, port budgets and their text updated to the lead of
+       1,000 ps and the south edge.
+     - Integration note, sections Pin map and Port budgets.
+   * - R9-5
+     - low
+     - The row ``reg_rst_n`` alone said that an access in progress is
+       otherwise not acknowledged, but a request still held is performed
+       and acknowledged once after the re-link (simulated, 475 ns).
+     - Both rows reworded.
+     - Interface, section Resets.
+   * - R9-6
+     - low
+     - The ``test_mode`` paragraph said that a pulse no edge samples resets
+       no register, but ``rst_n`` still sets the core reset flags and the
+       port re-links, and it no longer asked for reset changes away from
+       clock edges.
+     - Reworded, with the requirement restored.
+     - Interface, section Resets.
+   * - R9-7
+     - low
+     - Nothing timed ``rst_n`` to the set pins of the core reset flags.
+     - ``make check-resets`` bounds it against the bound on asynchronous
+       pins. The timer reports its path through the bypass gate there, so
+       the figure does not say how close to an edge a fall may come.
+     - ``make check-resets``.
+   * - R9-8
+     - medium
+     - Recovery swapped the SLVT hold buffer on the SRAMs' write enables and
+       an inverter on the ``scan_en`` net to RVT, and sign-off found ten
+       pins over the slew limit, the worst at 376.6 ps against 320 ps.
+     - Recovery takes back a swap whose cell drives a pin above the limit
+       less 10 %, read with the case analysis lifted.
+     - Sign-off check electrical.
+   * - R9-9
+     - medium
+     - The locked bench asserts the earlier rule that ``reg_ack`` and
+       ``reg_rdata`` fall with ``reg_rst_n`` without an edge. Three of its
+       runs stop there, and the coverage, mutant and gate-level checks on
+       them cannot be judged.
+     - None in the project, which cannot change the bench. Each item
+       stands in ``tb/pending``.
+     - Proofs ``link``, ``108-func``, ``response``; runs with the error
+       limit raised (release record, section 4).
 
 ==============================
 Coverage on the final layout
