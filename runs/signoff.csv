@@ -2,20 +2,20 @@ name,figure,value
 dfdiv,bench_div128_cycles,70
 dfdiv,bench_workload_end_ns,46614
 dfdiv,bench_workload_start_ns,36639
-dfdiv,cell_area_um2,9205.42
-dfdiv,core_area_um2,14915.9
-dfdiv,die_area_um2,15459.5
-dfdiv,excepted_endpoints,1358
-dfdiv,exceptions,22
-dfdiv,hold_slack_ns,0.012379
-dfdiv,max_delays_ns,17.599
+dfdiv,cell_area_um2,9179.54
+dfdiv,core_area_um2,14754.8
+dfdiv,die_area_um2,15295.4
+dfdiv,excepted_endpoints,1232
+dfdiv,exceptions,21
+dfdiv,hold_slack_ns,0.012834
+dfdiv,max_delays_ns,11.825
 dfdiv,period_ns,0.851
-dfdiv,power_mw,28.9199
-dfdiv,setup_slack_ns,0.018531
-dfdiv,standard_cell_power_mw,9.32945
-dfdiv,synth_cells,63149
+dfdiv,power_mw,29.2845
+dfdiv,setup_slack_ns,0.018745
+dfdiv,standard_cell_power_mw,9.69412
+dfdiv,synth_cells,62644
 dfdiv,timed_endpoints,29578
-dfdiv,wire_length_um,407178
+dfdiv,wire_length_um,401356
 dfdiv-eco,bench_div128_cycles,70
 dfdiv-eco,bench_workload_end_ns,23564
 dfdiv-eco,bench_workload_start_ns,13590
