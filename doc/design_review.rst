@@ -677,8 +677,10 @@ R3-3 the layout of release 1.1 (commit ``0bb4b5a``), for R4-1 to R4-4 the
 first patched layout of release 1.2 and whole run 8, for R5-1 to R5-4 the
 patched layout of the flush tag and whole run 9, for R6-1 to R6-11 the
 layout of release 1.3 and whole run 10, and for R7-1 to R7-11 the layout of
-release 1.4 (layout run 21) and whole run 11, and for R8-1 to R8-8 the
-layout of release 1.5 (layout run 27) and whole run 13. The patch targets named for R4-1
+release 1.4 (layout run 21) and whole run 11, for R8-1 to R8-8 the
+layout of release 1.5 (layout run 27) and whole run 13, and for R9-1 to
+R9-9, and R8-1, R8-3 and R8-5 again, the layout of release 1.6 (layout run
+31) and whole run 16. The patch targets named for R4-1
 to R6-11 exist at the commits of releases 1.2 and 1.3. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
@@ -873,23 +875,26 @@ gate-level check on the synthesized and final netlists of run 5.
      - None
      - not covered
    * - R8-1
-     - None
-     - not covered; the Interface states the case
+     - ``make check-resets`` on release 1.5's layout, rebuilt, and on
+       release 1.6's
+     - failed on release 1.5 (``rst_n`` to ``reg_rdata[27]`` 752.4 ps,
+       ``reg_rst_n`` 445.5 ps); release 1.6: no path from either pin
    * - R8-2
      - ``make check-resets`` on the final layout
      - pass, 7 of 7 paths; ``rst_n`` to ``issue_ready`` 295.9 ps against
        348.0 ps; the check failed (1 of 7) with a lead of 651 ps
    * - R8-3
      - ``make check-resets``; ``make check-arcs``
-     - pass; the models' arcs from the reset pins within 0.31 ps of flat
-       timing at every corner, both through the bypass
+     - release 1.6: pass; arcs through the clears in the models and in flat
+       timing, worst -1.41 ps; the new check failed on release 1.5's views
+       (``issue_ready`` from ``rst_n``, 181.0 ps against 291.7 ps)
    * - R8-4
      - ``make check-resets``
      - pass; ``accept`` 310.7 ps, ``issue_ready_reg`` 369.1 ps
    * - R8-5
      - ``make check-floorplan``, ``make check-pins``, ``make check-abstract``
-       with ``rst_n`` named as moved
-     - pass
+     - release 1.6: pass, with ``rst_n`` on the south edge again and no pin
+       named as moved
    * - R8-6
      - Interface, section Resets, read against the log of ``make
        check-resets``
@@ -900,3 +905,31 @@ gate-level check on the synthesized and final netlists of run 5.
    * - R8-8
      - Interface, section Resets
      - text only; not covered by a run
+   * - R9-1
+     - ``tests/mutants/prove.py 108-func link response response-read``
+     - proved on the release RTL; ``link-control`` fails as a control
+   * - R9-2
+     - ``make check-resets``
+     - pass, no path from ``rst_n`` or ``reg_rst_n`` to the register port
+   * - R9-3
+     - ``make check-floorplan``
+     - pass, 12 chains, 73 flops in chain 11
+   * - R9-4
+     - Integration note, sections Pin map and Port budgets, read against the
+       LEF of release 1.6
+     - text only; not covered by a run
+   * - R9-5
+     - Interface, section Resets; register unit tests
+     - 10 of 10 register unit tests pass
+   * - R9-6
+     - Interface, section Resets
+     - text only; not covered by a run
+   * - R9-7
+     - ``make check-resets``
+     - pass, 258.7 ps against 865.3 ps, through the bypass gate
+   * - R9-8
+     - Sign-off check electrical of whole run 16
+     - pass, 13 of 13 items; recovery took back 5 swaps
+   * - R9-9
+     - Sign-off checks bench, gatesim, coverage and mutants of whole run 16
+     - open on the rows of ``tb/pending``: bench 9 of 12, gatesim 4 of 16; coverage and mutants not judged
