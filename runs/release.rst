@@ -8,7 +8,7 @@ Releases and their sign-off from a fresh clone
 ==============================================
 
 Each release is a commit. ``git checkout COMMIT && make signoff`` rebuilds it
-from an empty build folder and signs it off. The table below lists them. From
+from an empty build folder and runs its sign-off. The table below lists them. From
 release 1.4 on, the lock holds release 1.3's testbench as release 1.3 builds
 it, so at the commits of releases 1.0 to 1.3 the lock check fails on
 ``tb/dfdiv_tb.sv``. From release 1.5 on, it holds release 1.5's exceptions
@@ -19,6 +19,10 @@ before.
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
+1.6      ``aeca224``  register-port outputs from reg_clk flops alone;  SIGNOFF OPEN, 24 passed; bench,
+                      rst_n on the south edge, lead 1,000 ps; reset   coverage, mutants, gatesim open
+                      arcs through the clears; slew guard in          (locked bench); 6 not applicable
+                      recovery
 1.5      ``f89e1c9``  exact quotients below Etiny held at Etiny;      SIGNOFF PASS, 29 passed, 5 not
                       reset pins bounded to the handshake outputs;    applicable
                       outline at 63 %; ``make signoff`` runs every
@@ -39,7 +43,28 @@ Release  Commit       Change                                          Fresh-clon
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 is commit ``aeca224``; later commits change documents and
+records only. The repository was cloned on 2026-12-22 into a new folder,
+with an empty build folder and an empty home folder, and ``make signoff
+THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="-j 8 --record"`` ran there from start to
+end in 68 minutes, with the end of whole run 15 and single checks of the
+main folder beside it on other cores.
+
+Its final DEF and synthesized netlist are byte-identical to those of layout
+run 31. Every project check passed, with the figures of ``release16.rst``,
+section 5.1, and the sign-off command ended with exit 0 and SIGNOFF OPEN:
+24 checks passed; bench, coverage, mutants and gatesim stood open, each
+failing item on a row of ``tb/pending``; frozen, antenna, rebuilt, levels,
+faults and record were not applicable. The open items come from the locked
+bench, which asserts the earlier rule that ``reg_ack`` and ``reg_rdata``
+fall with ``reg_rst_n`` (``release16.rst``, section 4). Release 1.6 is
+therefore not signed off. The run wrote ``signoff.csv``, which equals the
+one whole run 15 wrote. The verdict lines are in ``release16_signoff.txt``.
+
+2 Release 1.5
 =============
 
 Release 1.5 is commit ``f89e1c9``; later commits change documents and
@@ -78,7 +103,7 @@ configuration, without the pending row), ``.ci/run`` passed in full with an
 empty home folder at eight threads on cores 8 to 14 (``THREADS=8
 CPUS=8-14``), in 73 minutes: six steps passed, none failed.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is commit ``2a8ee2d``. Its ``make signoff`` synthesizes the
@@ -99,10 +124,10 @@ fresh clone of the same commit with no home folder set, at six threads, in
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS dfdiv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Run
+4.1 Run
 -------
 
 Release 1.3 is commit ``c1cb945``. Its ``make signoff`` builds release 1.1
@@ -136,7 +161,7 @@ Its figures equal those of whole run 10: setup at SS +19.0 ps, hold at FF
 133, removed 81, moved and resized 0, nets rerouted 329. The bench check
 timed the eight runs at 59 s, with the test command running beside it.
 
-3.2 Own checks in the same run
+4.2 Own checks in the same run
 ------------------------------
 
 =========================  =================================================
@@ -160,10 +185,10 @@ full with an empty home folder (9 steps passed, 0 failed) in 52 minutes, at
 six threads on cores that the first clone did not use, while the first clone
 ran.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Run
+5.1 Run
 -------
 
 Release 1.2 is commit ``fdc7e07``. Its ``make signoff`` builds release 1.1,
@@ -195,7 +220,7 @@ Its figures equal those of whole run 9: setup at SS +19.4 ps, hold at FF
 +10.2 ps, 65,114 synthesized cells, power 32.38 mW, and the goals cells added
 663, removed 445, moved and resized 0, nets rerouted 1,756.
 
-4.2 Own checks in the same run
+5.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -224,7 +249,7 @@ for the patch (patch copy, register unit tests, the proofs on mutants 111,
 105 and 108-func and of the link state, and the overlapping-reset runs)
 passed with an empty home folder.
 
-4.3 Earlier build with the level flush
+5.3 Earlier build with the level flush
 --------------------------------------
 
 An earlier build of release 1.2, commit ``9183447``, carried a level flush
@@ -237,10 +262,10 @@ and patched DEFs were byte-identical to those of run 8, and its own checks,
 ``release12_first_signoff.txt``. It was replaced by the flush tag because its
 handshake was proved only for a ``reg_clk`` of two ``clk`` periods or more.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Run
+6.1 Run
 -------
 
 Release 1.1 is commit ``452c236``. The repository was cloned into a new
@@ -269,7 +294,7 @@ final DEF is byte-identical to that of run 7, its GDS has the same cells and
 shapes (``strmcmp``, exit 0), and its LEF abstract, netlist and three Liberty
 models are byte-identical to those built from the layout of run 7.
 
-5.2 Own checks in the same run
+6.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -291,10 +316,10 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Run
+7.1 Run
 -------
 
 Release 1.0 is commit ``4a16212``. The repository was cloned, that commit
@@ -325,7 +350,7 @@ clone is byte-identical to that of run 5, its GDS has the same cells and
 shapes (``strmcmp``), and the LEF abstract and the three Liberty models are
 byte-identical to those built from the layout of run 5.
 
-6.2 Own checks in the same run
+7.2 Own checks in the same run
 ------------------------------
 
 The table below gives the project's own checks of the release run.
@@ -349,7 +374,7 @@ branches (411 of 414). The mutants check caught 29 of 30 mutants and 17 of
 20 control mutants, with two further control mutants proved equivalent by the
 command.
 
-6.3 Liberty excerpts
+7.3 Liberty excerpts
 --------------------
 
 The models of the release 1.0 run were byte-identical to those built from

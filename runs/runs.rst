@@ -23,7 +23,9 @@ Runs 17 to 21 lay release 1.4 out from synthesis, and are recorded in
 ``release14.rst``; their slack is that of the recovery stage or, for run
 21, of the coupling stage, after the last stage on the routed database.
 Runs 22 to 27 lay release 1.5 out from synthesis, and are recorded in
-``release15.rst``, with slack of the stage reached in the same way.
+``release15.rst``, with slack of the stage reached in the same way. Runs 28
+to 31 lay release 1.6 out, recorded in ``release16.rst``; run 28 was not
+timed, and runs 29 to 31 give the slack after recovery.
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
@@ -100,10 +102,22 @@ Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
 27    final        +17.6    0      +12.9    1 edge    0      n/a      release 1.5: recovery keeps
                                                                       the reset-path cells; whole
                                                                       runs 12 and 13
+28    final        n/a      n/a    n/a      n/a       n/a    n/a      release 1.6 trial A: core
+                                                                      reset flag synchronized,
+                                                                      ``rst_n`` south; test gate
+                                                                      path to ``reg_rdata``
+29    final        +15.1    0      +11.2    n/a       n/a    n/a      trial B: ``reg_clk`` 290 ps,
+                                                                      clock check failed
+30    final        +18.8    0      +12.9    4 edges   0      n/a      trial C: RVT first trunk
+                                                                      stage; whole run 14, slew
+                                                                      over the limit on 10 pins
+31    final        +18.8    0      +12.9    4 edges   0      n/a      release 1.6: slew guard in
+                                                                      recovery; whole run 15
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 
-Run 21's four edges and run 27's one edge exceeded the global router's
-adjusted capacity, all with free tracks, and detailed routing ended clean. Runs 2 and 3 stopped
+Run 21's four edges, run 27's one edge and the four edges of runs 30 and 31
+exceeded the global router's adjusted capacity, all with free tracks, and
+detailed routing ended clean. Runs 2 and 3 stopped
 after the tree, without repair. Runs 8 and 9 are
 recorded in ``signoff_first.rst``, run 10 in ``signoff_final.rst``, and runs
 11 and 12 in ``clock_slew.rst``. Setup and hold of runs 11 and 12 are those of
