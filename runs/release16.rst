@@ -46,7 +46,8 @@ through a gate after the acknowledge flop.
 
 A first version passed the core reset flag through a two-stage synchronizer
 before it restarted the port, so that no flop of the domain saw it change
-away from an edge. The proofs of the link state and of mutant 108 then
+away from an edge, and kept the core from taking a request after its own
+reset until it had seen the request withdrawn. The proofs of the link state and of mutant 108 then
 failed. With the restart two edges late, an echo of the flush tag from
 before the core reset let the port link while the core still held a table
 access of a withdrawn request, and the core rewrote ``hs_rdata`` at the edge
@@ -54,13 +55,14 @@ at which the port took it in (``tests/mutants/prove.py 108-func link``, 89
 and 41 steps). The flag was kept asynchronous, as in release 1.5, and the
 read data load was freed of it instead. With that, both proofs passed.
 
-A second version cleared the acknowledge flop asynchronously in
-``test_mode``. That flop then had no scan twin and left chain 11 (72 flops).
-Gating after the flop instead, synthesis merged the test-mode hold into an
-AO32 with ``ack_reg``, which case analysis with ``test_mode`` at 0 does not
-reduce, and the timer found ``rst_n`` to ``reg_rdata[16]`` in 398.9 ps in
-mode func. The hold net is now kept through synthesis, so case analysis
-holds it at zero and the timer finds no path.
+The test-mode hold was first gated after the acknowledge flop, and
+synthesis merged it into an AO32 with ``ack_reg``, which case analysis with
+``test_mode`` at 0 does not reduce: on layout run 28 the timer found
+``rst_n`` to ``reg_rdata[16]`` in 398.9 ps in mode func. A second version
+cleared the flop asynchronously in ``test_mode`` instead, and on layout run
+29 the flop had no scan twin and left chain 11 with 72 flops. The hold is
+now gated after the flop again, on a net kept through synthesis, so case
+analysis holds it at zero and the timer finds no path.
 
 1.3 Check
 ---------
