@@ -332,12 +332,18 @@ gate, about 340.7 ps of path against 463.5 ps through the clear.
 5.3 Continuous integration
 --------------------------
 
-The steps of ``scripts/ci.sh`` were run one by one on the release sources
-and not as one ``.ci/run``: the model tests (104 passed), the register,
-unit and abstract tests (19 passed, after the register test took the new
-rule), the multiplier test, the sign-off command's function checks (open on
-the rows of ``tb/pending``), the proofs on 111, 105, 108-func and ``link``,
-the seven overlap and short-reset runs (all failed on the locked bench's
-earlier rule, which the step counts as listed misses; a wrong list was seen
-to fail the step), and the flow with its checks and the early run (SDC,
-exceptions and constraints passed).
+``.ci/run`` ran in a fresh clone of commit ``5d4534b`` with no home folder
+set, at eight threads on cores 0 to 7, and passed its six steps in 56
+minutes: the model and unit tests, the multiplier test, the sign-off
+command's function checks (SIGNOFF PARTIAL, bench, coverage and mutants
+open on the rows of ``tb/pending``), the proofs on 111, 105, 108-func and
+``link``, the seven overlap and short-reset runs (all failed on the locked
+bench's earlier rule, and the step passed on its listed misses; a wrong
+list was seen to fail the step), and the flow with its checks and the early
+run.
+
+::
+
+  reset-overlap: listed misses in tb/pending: test=reset_overlap ...
+  === flow: pass
+  6 passed, 0 failed

@@ -243,9 +243,10 @@ netlist with the RTL. Items that `tb/pending` lists leave a sign-off
 command's verdict open, and the overlap and short-reset step counts its
 runs as listed misses only where `tb/pending` names each of them
 (`ci:reset-overlap:RUN`). `.ci/run` installs what it needs and calls this
-command. Continuous integration last passed on commit `c292fba` (release
-1.5). For release 1.6 its steps were run one by one, as listed in
-`runs/release16.rst`, section 5, and not as one `.ci/run`.
+command. `.ci/run` passed in full (six steps) in a fresh clone of commit
+`5d4534b` (release 1.6's sources and records) with no home folder set, at
+eight threads, in 56 minutes; the overlap and short-reset step passed on its
+seven listed misses.
 
 Layout stages are `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `recover`, `coupling` and `final`; each reruns only when the content
