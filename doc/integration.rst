@@ -98,7 +98,8 @@ The models give each clock pin the earliest and the latest arrival at the
 registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``),
 without derates, the earliest at its early and the latest at its late
 arrival. The table below gives the rising values of the views of release 1.6
-(layout run 30), read by ``make check-insertion``.
+(layout run 31, as whole run 16 rebuilt them), read by
+``make check-insertion``.
 
 =========  ==========  ================  ================  ================
 Clock      Pin slew    SS, ps            TT, ps            FF, ps

@@ -156,7 +156,8 @@ A reset pin that falls near a ``reg_clk`` edge therefore cannot change them
 apart, and a requester sees either a complete access or none. The register
 domain's span is not used. In ``test_mode`` the synchronizers and pipelines
 are bypassed, each pin drives its domain's reset and span directly, and
-either pin clears the acknowledge register asynchronously while it is low.
+either pin holds ``reg_ack`` and ``reg_rdata`` low after their registers
+while it is low.
 
 Datapath registers have no reset, except the result registers, which reset to
 zero. A clock gate in front of a reset register has its enable ORed with
