@@ -437,12 +437,18 @@ The effect of each reset is given below.
        affected, and the result is returned. An access in progress
        completes if its ``reg_ack`` rises before the register domain sees
        the reset. Otherwise it is not acknowledged before the domain leaves
-       reset, and it may or may not have been performed.
+       reset, and it may or may not have been performed. A requester that
+       withdraws its request when ``reg_rst_n`` falls raises no new request
+       before the fourth ``reg_clk`` edge after the fall, by which the
+       register domain has seen the reset: a ``reg_ack`` up to that edge
+       belongs to the withdrawn access, and a request sampled with it would
+       complete with that access's read data.
      - A request held through the reset, or made in the first cycle, is
        performed and acknowledged once. The issue port is not affected.
    * - both
      - An access in progress when ``reg_rst_n`` falls completes before the
-       reset only as for ``reg_rst_n`` alone. If ``rst_n`` falls before the
+       reset only as for ``reg_rst_n`` alone, and a requester that withdraws
+       its request at that fall keeps the same limit. If ``rst_n`` falls before the
        register domain's synchronous reset takes effect, the access may also
        be performed after the core leaves reset.
      - As for ``rst_n`` alone.
