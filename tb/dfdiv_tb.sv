@@ -244,6 +244,8 @@ module dfdiv_tb;
   // core reset span, from the rst_n fall to the edge that leaves reset
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   bit      core_reset_pending;
+  realtime core_fall_time;
+  realtime core_rise_time;
   longint  core_fall_edge;
   longint  core_leave_first;
   longint  core_leave_last;
@@ -380,6 +382,13 @@ module dfdiv_tb;
         if (enable_state != CHANGING)
           enable_state = DISABLED;
       end
+      // a rise whose posedge event the simulator dropped, counted from the
+      // strobe before as a rise close to its edge, as for reg_rst_n
+      if (rst_n === 1'b1 && core_reset_pending && core_leave_last == NEVER) begin
+        core_leave_first = edge_number - 1 + LEAVE_EDGES - 2;
+        core_leave_last  = edge_number - 1 + LEAVE_EDGES;
+        core_rise_time   = $realtime;
+      end
       reset_effect    = core_reset_pending && edge_number >= core_fall_edge + CLEAR_EDGES;
       in_reset_window = core_reset_pending && !reset_effect;
     end
@@ -488,10 +497,12 @@ module dfdiv_tb;
   bit      reg_checking;
   int      reg_low_edges;
   logic    previous_ack;
-  realtime core_fall_time;
-  realtime core_rise_time;
   realtime reg_rise_time;
   int      acks;
+  longint  last_ack_edge;
+  longint  core_fall_reg_edge;
+  logic    previous_req;
+  bit      request_at_fall;
 
   always @(negedge rst_n) core_fall_time = $realtime;
   always @(posedge rst_n) core_rise_time = $realtime;
@@ -504,6 +515,9 @@ module dfdiv_tb;
   longint  reg_fall_edge     = -1;
   longint  reg_leave_first   = NEVER;
   longint  reg_leave_last    = NEVER;
+
+  always @(negedge rst_n) core_fall_reg_edge = reg_edge_number;
+  always @(negedge reg_rst_n) request_at_fall = previous_req === 1'b1 || reg_req === 1'b1;
 
   // Register reset span (Interface, section Resets)
   // Counted as for the core domain, in reg_clk edges. Outside test_mode the
@@ -535,18 +549,41 @@ module dfdiv_tb;
     return reg_reset_pending && (reg_rst_n !== 1'b1 || cycle < reg_leave_first);
   endfunction
 
+  // The register domain sees a fall of reg_rst_n at the edge at which its
+  // synchronous reset takes effect, the third edge after the fall or the
+  // fourth when the fall is close to an edge, and from that edge until it
+  // leaves reset no reg_ack rises (Interface, section Resets). The fourth
+  // edge after a fall that follows strobe N is edge N + 4 at the latest. In
+  // test_mode the domain is in reset while the pin is low.
+  function automatic bit reg_surely_sees_reset(input longint cycle);
+    if (test_mode)
+      return reg_rst_n !== 1'b1;
+    return reg_surely_in_reset(cycle) && cycle >= reg_fall_edge + 4;
+  endfunction
+
+  // An acknowledge set before the register domain has seen the reset of a
+  // request that the requester withdrew when reg_rst_n fell. It completes
+  // nothing, and the access may or may not have been performed.
+  function automatic bit reg_ack_may_be_withdrawn();
+    return !test_mode && reg_reset_pending && request_at_fall && reg_edge_number <= reg_fall_edge + 4;
+  endfunction
+
   function automatic longint reg_cycle();
     return reg_edge_number - longint'($realtime - reg_strobe_time < 0.0005);
   endfunction
 
-  // The register domain may still acknowledge an access that was under way
-  // when rst_n fell, until the core reset has passed both synchronizers. That
-  // holds for a pulse shorter than the synchronizers as well, so the window
-  // after the fall is kept when rst_n has already risen. In test_mode the
-  // synchronizers are bypassed and no reg_ack may come while rst_n is low. A
-  // fall in the time step of the strobe itself is not counted.
+  // The register domain sees a fall of rst_n at the first reg_clk edge after
+  // it, or the second when the fall is close to an edge, and no reg_ack rises
+  // from that edge until the core has left reset and the port has re-linked
+  // (Interface, section Resets). A reg_ack sampled at a strobe was set at the
+  // edge before it, and the second edge after a fall that follows strobe N is
+  // edge N + 2 at the latest. That holds for a pulse shorter than the
+  // synchronizers as well, so the window after the fall is kept when rst_n
+  // has already risen. In test_mode the synchronizers are bypassed and no
+  // reg_ack may come while rst_n is low. A fall in the time step of the
+  // strobe itself is not counted.
   function automatic bit core_blocks_ack();
-    bit seen = $realtime - core_fall_time > 4 * clk_period_ns + 3 * reg_period_ns;
+    bit seen = core_fall_time < $realtime && reg_edge_number - 1 >= core_fall_reg_edge + 2;
     if (test_mode)
       return rst_n !== 1'b1 && core_fall_time < $realtime;
     if (rst_n !== 1'b1)
@@ -554,12 +591,24 @@ module dfdiv_tb;
     return seen && core_rise_time > core_fall_time && $realtime - core_rise_time < 4 * clk_period_ns;
   endfunction
 
+  // A reg_ack sampled within two reg_clk edges of a fall of rst_n was set
+  // before the register domain saw that fall, for an access that the core
+  // performed before it. The core reset then clears what it wrote, also when
+  // a short pulse has already let the core leave reset.
+  function automatic bit ack_before_core_fall();
+    return !test_mode && core_fall_time > 0 && core_fall_time < $realtime &&
+           reg_edge_number <= core_fall_reg_edge + 2;
+  endfunction
+
   always @(reg_sample) begin : reg_monitor
     reg_edge_number++;
     reg_strobe_time = $realtime;
+    // After power-up reg_ack and reg_rdata are unknown until the register
+    // domain's synchronous reset has taken effect, at the fourth edge with
+    // reg_rst_n low at the latest, so checking starts at the fifth.
     if (reg_rst_n !== 1'b1) begin
       reg_low_edges++;
-      if (reg_low_edges >= 4)
+      if (reg_low_edges >= 5)
         reg_checking = 1'b1;
     end else begin
       reg_low_edges = 0;
@@ -572,6 +621,14 @@ module dfdiv_tb;
       reg_leave_first   = NEVER;
       reg_leave_last    = NEVER;
     end
+    // a rise whose posedge event the simulator dropped, which Verilator can
+    // do for a pin driven just after a reg_clk edge: counted from the strobe
+    // before, as a rise close to its edge
+    if (!test_mode && reg_reset_pending && reg_rst_n === 1'b1 && reg_leave_last == NEVER) begin
+      reg_leave_first = reg_edge_number - 1 + LEAVE_EDGES - 2;
+      reg_leave_last  = reg_edge_number - 1 + LEAVE_EDGES;
+      reg_rise_time   = $realtime;
+    end
     if (reg_reset_pending && reg_rst_n === 1'b1 && reg_edge_number > reg_leave_last)
       reg_reset_pending = 1'b0;
 
@@ -580,18 +637,18 @@ module dfdiv_tb;
         fail($sformatf("reg_ack is %b", reg_ack));
       if (reg_ack === 1'b1) begin
         acks++;
+        last_ack_edge = reg_edge_number;
         last_progress_edge = edge_number;
-        if (reg_req !== 1'b1)
+        if (reg_req !== 1'b1 && !reg_ack_may_be_withdrawn())
           fail("reg_ack without a request");
         if (previous_ack === 1'b1)
           fail("reg_ack high for two cycles");
-        if (reg_rst_n !== 1'b1)
-          fail("reg_ack high while reg_rst_n is low");
-        else if (reg_surely_in_reset(reg_edge_number - 1))
-          fail($sformatf("reg_clk edge %0d: reg_ack high while the register domain is in reset (reg_rst_n fell after edge %0d, leaves reset at edge %0d at the earliest)",
+        if (reg_surely_sees_reset(reg_edge_number - 1))
+          fail($sformatf("reg_clk edge %0d: reg_ack high after the register domain has seen its reset (reg_rst_n fell after edge %0d, leaves reset at edge %0d at the earliest)",
                          reg_edge_number, reg_fall_edge, reg_leave_first));
         if (core_blocks_ack())
-          fail("reg_ack high while the core domain is in reset");
+          fail($sformatf("reg_clk edge %0d: reg_ack high after the register domain has seen the core reset (rst_n fell after edge %0d)",
+                         reg_edge_number, core_fall_reg_edge));
         if (reg_write === 1'b1 && reg_rdata !== '0)
           fail($sformatf("write to %h returned data %h", reg_addr, reg_rdata));
       end else if (reg_rdata !== '0) begin
@@ -599,20 +656,31 @@ module dfdiv_tb;
       end
     end
     previous_ack = reg_ack;
+    previous_req = reg_req;
   end
 
-  // reg_ack and reg_rdata must be zero while the register domain is in
-  // reset, between edges too, so they are checked 1 ps after every change of
-  // the three, once the nonblocking updates of the time step have settled.
-  always @(reg_rst_n or reg_ack or reg_rdata) begin : reg_reset_outputs
+  // Outside test_mode reg_ack and reg_rdata come from registers of reg_clk
+  // alone, so a reset pin changes them only at reg_clk edges, whatever its
+  // phase (Interface, section Resets). Each rising edge comes 1 ps after its
+  // strobe, so every change is checked against the time of the last strobe,
+  // once the register domain's reset has acted.
+  always @(reg_ack or reg_rdata) begin : reg_outputs_at_edges
+    realtime since_strobe;
+    since_strobe = $realtime - reg_strobe_time;
     #0.001;
-    if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
-      if (reg_rst_n === 1'b0)
-        fail($sformatf("reg_ack %b and reg_rdata %h while reg_rst_n is low", reg_ack, reg_rdata));
-      else if (reg_checking && reg_surely_in_reset(reg_cycle()))
-        fail($sformatf("reg_ack %b and reg_rdata %h between edges while the register domain is in reset (reg_rst_n fell after reg_clk edge %0d)",
-                       reg_ack, reg_rdata, reg_fall_edge));
-    end
+    if (!test_mode && reg_checking && (since_strobe < 0.0005 || since_strobe > 0.0015))
+      fail($sformatf("reg_ack %b and reg_rdata %h changed between reg_clk edges, %0.3f ns after a strobe (rst_n %b, reg_rst_n %b)",
+                     reg_ack, reg_rdata, since_strobe, rst_n, reg_rst_n));
+  end
+
+  // In test_mode either reset pin holds reg_ack and reg_rdata at zero while
+  // it is low, between edges too, so they are checked 1 ps after every change
+  // of the four, once the nonblocking updates of the time step have settled.
+  always @(rst_n or reg_rst_n or reg_ack or reg_rdata) begin : reg_reset_outputs
+    #0.001;
+    if (test_mode && (reg_ack !== 1'b0 || reg_rdata !== '0) && (rst_n === 1'b0 || reg_rst_n === 1'b0))
+      fail($sformatf("reg_ack %b and reg_rdata %h while a reset pin is low in test_mode (rst_n %b, reg_rst_n %b)",
+                     reg_ack, reg_rdata, rst_n, reg_rst_n));
   end
 
   // --------------------------------------------------------------------------
@@ -674,10 +742,11 @@ module dfdiv_tb;
     end
     read_data = reg_rdata;
 
-    // A write acknowledged inside a core reset was performed before it, and
-    // the reset clears ENABLE.
+    // A write acknowledged inside a core reset, or within two reg_clk edges
+    // of a fall of rst_n, was performed before it, and the reset clears
+    // ENABLE.
     if (write && address == CONTROL)
-      enable_state = data[0] && !core_surely_in_reset(edge_number) ? ENABLED : DISABLED;
+      enable_state = data[0] && !core_surely_in_reset(edge_number) && !ack_before_core_fall() ? ENABLED : DISABLED;
     if (!hold_request) begin
       @(negedge reg_clk);
       reg_req = 1'b0;
@@ -1225,8 +1294,8 @@ module dfdiv_tb;
         fail("result lost across a register-domain reset");
     end
 
-    // No access completes once reg_rst_n has fallen. The request stays high
-    // through the reset, so it is a request in the first cycle after it.
+    // reg_rst_n falls in the cycle of an acknowledge, which still completes
+    // the read at the next edge with its data.
     foreach (fractions[step]) begin
       fork
         reg_expect(ID, ID_VALUE, "ID across a register reset");
@@ -2297,15 +2366,17 @@ module dfdiv_tb;
 
   // Register access whose reg_ack would come before_ack reg_clk cycles after
   // the cycle of a reg_rst_n pulse that no reg_clk edge samples low. The
-  // requester withdraws with the fall, and reg_ack must not rise for the old
-  // access. A write in the first cycle after the reset is acknowledged once
-  // and reads back.
+  // requester withdraws with the fall, and reg_ack may rise once for the old
+  // access only before the register domain sees the reset, at the fourth
+  // edge after the fall at the latest. A write in the first cycle after the
+  // reset is acknowledged once and reads back.
   task automatic short_reg_trial(input real fall_fraction, input real rise_fraction, input int before_ack,
                                  input bit write, input logic [31:0] value);
     int          latency = 0;
     int          acks_at_fall;
     int          acks_before;
     bit          acked_before_fall;
+    longint      fall_edge;
     int          failures_before = failures;
     logic [31:0] data;
     string       access = "read";
@@ -2342,13 +2413,17 @@ module dfdiv_tb;
     #(offset_ns(fall_fraction, reg_period_ns));
     reg_rst_n = 1'b0;
     reg_req   = 1'b0;
+    fall_edge = reg_edge_number;
     acks_at_fall = acks;
     acked_before_fall = acks != acks_before;
     reg_pulse_rise(fall_fraction, rise_fraction);
     repeat (LEAVE_EDGES - 1)
       @(posedge reg_clk);
-    if (acks != acks_at_fall)
-      fail($sformatf("short_reset, %s: reg_ack rose for the access in progress after the pulse", trial));
+    if (acks > acks_at_fall + 1 || (acks != acks_at_fall && last_ack_edge > fall_edge + 4))
+      fail($sformatf("short_reset, %s: reg_ack rose for the access in progress after the register domain saw the reset",
+                     trial));
+    else if (acks != acks_at_fall)
+      $display("short_reset: note, %s: reg_ack for the withdrawn access before the register domain saw the reset", trial);
     if (acked_before_fall)
       $display("short_reset: note, %s: acknowledged before the fall", trial);
 
@@ -2365,10 +2440,10 @@ module dfdiv_tb;
   endtask
 
   // Register access held through a reg_rst_n pulse of the minimum width that
-  // falls offset_ps after the request rises. Outside test_mode the access in
-  // progress is not acknowledged, and the held request is performed and
-  // acknowledged once after the reset. In test_mode the pulse holds no edge
-  // and the access is acknowledged once. Either way a write reads back.
+  // falls offset_ps after the request rises. Outside test_mode the access is
+  // acknowledged once, before the register domain sees the reset or after
+  // it has left reset. In test_mode the pulse holds no edge and the access is
+  // acknowledged once. Either way a write reads back.
   task automatic short_reg_held_trial(input int offset_ps, input bit write, input logic [31:0] value);
     int          acks_before     = acks;
     int          acks_at_fall;
@@ -2609,6 +2684,10 @@ module dfdiv_tb;
     core_rise_time     = 0;
     reg_rise_time      = 0;
     acks               = 0;
+    last_ack_edge      = -1;
+    core_fall_reg_edge = -1;
+    previous_req       = 1'b0;
+    request_at_fall    = 1'b0;
     hold_request       = 1'b0;
     hold_valid         = 1'b0;
     tag_counter        = 0;
