@@ -73,11 +73,12 @@ step signoff-function signoff run signoff/dfdiv.toml --only lock,design,bench,co
 # Proofs on mutant survivors
 # ----------------------------------------------------------------------------
 
-# 108-func proves the read data register's load condition with reg_clk free
-# and test_mode at 0, and link that the core holds no flush while the port
-# is linked. 108 with test_mode free too fails, which the verification
-# record lists, and is not run here.
-step mutant-proofs python3 tests/mutants/prove.py 111 105 108-func link --work build/mutants/proofs
+# 108-func and 110-func prove the read data register's load condition with
+# reg_clk free and test_mode at 0 (110-func for the mutant that the draw
+# makes of it), and link that the core holds no flush while the port is
+# linked. 108 with test_mode free too fails, which the verification record
+# lists, and is not run here.
+step mutant-proofs python3 tests/mutants/prove.py 111 105 108-func 110-func link --work build/mutants/proofs
 
 # ----------------------------------------------------------------------------
 # Overlapping resets and short reset pulses

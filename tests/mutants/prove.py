@@ -287,6 +287,38 @@ HARNESSES["108-func"] = {
     ],
 }
 
+# Mutant 110 of the draw on release 1.6's RTL inverts capture, the load
+# condition of rdata_reg there, which then loads at every reg_clk edge but
+# those at which the request and the synchronized acknowledge are both high.
+# It differs from 108 at an edge that captures while the port restarts, where
+# 108 loads and 110 holds. test_mode is held at 0, as in 108-func.
+HARNESSES["110-func"] = {
+    "change": "u_regport.capture inverted as the load condition of rdata_reg, test_mode at 0",
+    "claim": "the ports equal the original's",
+    "depth": 26,
+    "engine": "abc pdr",
+    "edits": [
+        ("dfdiv_regport.sv",
+         "  // Core reset catcher\n",
+         "  // Mutant: loaded at every edge but the capturing ones\n"
+         "  logic [31:0] rdata_reg_mutant;\n\n"
+         "  always_ff @(posedge reg_clk) begin\n"
+         "    if (!capture)\n"
+         "      rdata_reg_mutant <= hs_rdata;\n"
+         "  end\n\n"
+         "  // Core reset catcher\n"),
+    ] + HARNESSES["108-func"]["edits"][1:],
+}
+
+# A control that must fail. Its shadow loads only when a request starts and
+# keeps the word of the request before, as 108-bounded-control's does.
+HARNESSES["110-func-control"] = {
+    **HARNESSES["110-func"],
+    "change": "control, rdata_reg loaded when a request starts, test_mode at 0",
+    "edits": [(name, old, new.replace("if (!capture)", "if (start)"))
+              for name, old, new in HARNESSES["110-func"]["edits"]],
+}
+
 # The same with reg_clk phases of 2 to 12 steps, which covers the bench's
 # reg_clk of 2 ns and the specification's ratio of the two clocks.
 BOUNDED_CHECKS = PROOF_CHECKS.replace(
