@@ -25,7 +25,9 @@ Runs 17 to 21 lay release 1.4 out from synthesis, and are recorded in
 Runs 22 to 27 lay release 1.5 out from synthesis, and are recorded in
 ``release15.rst``, with slack of the stage reached in the same way. Runs 28
 to 31 lay release 1.6 out, recorded in ``release16.rst``; run 28 was not
-timed, and runs 29 to 31 give the slack after recovery.
+timed, and runs 29 to 31 give the slack after recovery. Release 1.7 has no
+layout run of its own: its sources build layout run 31 again
+(``release17.rst``).
 
 ====  ===========  =======  =====  =======  ========  =====  =======  ===========================
 Run   Stage        Setup    TNS    Hold     Overflow  DRC    Area     Note
