@@ -44,6 +44,9 @@ reading of the release 1.6 change (the RTL, the constraints and the
 Interface's text), given the RTL and its first layout, before the release
 layout ran, with two questions settled in a scratch simulation. R9-1, R9-2,
 R9-8 and R9-9 come from the change's own proofs, checks and sign-off runs.
+R10-1 comes from a reading of the register port's link control and reset
+synchronizer of release 1.6 against the Interface's reset table, for a
+short pulse of ``reg_rst_n`` with a requester that the pin resets.
 The table below
 gives each finding with its severity, its fix or the reason for none, and the
 test or run that covers it.
@@ -661,10 +664,22 @@ test or run that covers it.
        ``reg_rdata`` fall with ``reg_rst_n`` without an edge. Three of its
        runs stop there, and the coverage, mutant and gate-level checks on
        them cannot be judged.
-     - None in the project, which cannot change the bench. Each item
-       stands in ``tb/pending``.
-     - Proofs ``link``, ``108-func``, ``response``; runs with the error
-       limit raised (release record, section 4).
+     - The bench was locked anew with release 1.6's rule, and no row of
+       ``tb/pending`` is left for it.
+     - Sign-off checks bench, gatesim, coverage and mutants.
+   * - R10-1
+     - high
+     - An access that finishes between a fall of ``reg_rst_n`` and the edge
+       at which the register domain's reset takes effect still sets
+       ``reg_ack``. A requester that withdrew its request at the fall and
+       raises a new one before that edge has the new request completed
+       with the withdrawn access's read data, or a new write lost.
+     - A stated limit: such a requester raises no new request before the
+       fourth ``reg_clk`` edge after the fall. Any ``reg_clk`` flop sees the
+       fall one or two edges late, and gating ``reg_ack`` with the pin
+       would bring back the asynchronous output path of R8-1.
+     - Interface, section Resets; the locked bench's check that no
+       ``reg_ack`` is sampled after the fourth edge after a fall.
 
 ==============================
 Coverage on the final layout
@@ -680,7 +695,8 @@ layout of release 1.3 and whole run 10, and for R7-1 to R7-11 the layout of
 release 1.4 (layout run 21) and whole run 11, for R8-1 to R8-8 the
 layout of release 1.5 (layout run 27) and whole run 13, and for R9-1 to
 R9-9, and R8-1, R8-3 and R8-5 again, the layout of release 1.6 (layout run
-31) and whole run 16. The patch targets named for R4-1
+31) and whole run 16, and for R9-9 and R10-1 the same layout and whole
+run 18 of release 1.7. The patch targets named for R4-1
 to R6-11 exist at the commits of releases 1.2 and 1.3. Bench runs are named by their
 ``+test`` value, and each passed in the bench check on the RTL and in the
 gate-level check on the synthesized and final netlists of run 5.
@@ -931,5 +947,14 @@ gate-level check on the synthesized and final netlists of run 5.
      - Sign-off check electrical of whole run 16
      - pass, 13 of 13 items; recovery took back 5 swaps
    * - R9-9
-     - Sign-off checks bench, gatesim, coverage and mutants of whole run 16
-     - open on the rows of ``tb/pending``: bench 9 of 12, gatesim 4 of 16; coverage and mutants not judged
+     - Sign-off checks bench, gatesim, coverage and mutants of whole run 18,
+       with the new bench
+     - pass: bench 12 of 12, gatesim 16 of 16, coverage 3 of 3, mutants 2
+       of 2; no row of ``tb/pending`` is left for them
+   * - R10-1
+     - Interface, section Resets; the bench runs ``registers,reg_reset``
+       and ``reset_overlap`` of whole run 18, whose monitor fails on a
+       ``reg_ack`` sampled after the fourth ``reg_clk`` edge after a fall
+       of ``reg_rst_n``
+     - pass on the RTL and both netlists; the requester's side is a
+       stated limit and is not tested

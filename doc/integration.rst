@@ -27,11 +27,12 @@ GDS, a LEF abstract, Liberty models at the SS, TT and FF corners, the final
 netlist, SPEF, the SDC of each mode and the scan chain order
 (``dfdiv_scan_chains.txt``), all built by ``make views`` from the final
 layout. The Liberty arcs match routed flat timing within 1.41 ps at each
-corner on the views of release 1.6 (``make check-arcs``), with the arcs of
+corner on the views of release 1.7, which are release 1.6's
+(``make check-arcs``), with the arcs of
 the reset pins taken through the synchronizers' clears in both.
 
 The outline is 100.98 um wide and 151.47 um tall (15,295 um2), sized at the
-starting utilization of 63 % for release 1.6's netlist, with its origin at
+starting utilization of 63 % for the netlist of releases 1.6 and 1.7, with its origin at
 the south-west corner. Against the abstract of releases 1.3 and 1.4, the
 outline is 1.08 um narrower and 1.62 um lower, the pins keep their names,
 order, layers, shapes and edges, and their positions along each edge move
@@ -97,8 +98,8 @@ that it delivers.
 The models give each clock pin the earliest and the latest arrival at the
 registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``),
 without derates, the earliest at its early and the latest at its late
-arrival. The table below gives the rising values of the views of release 1.6
-(layout run 31, as whole run 16 rebuilt them), read by
+arrival. The table below gives the rising values of the views of releases
+1.6 and 1.7 (layout run 31, as whole runs 16 and 18 rebuilt them), read by
 ``make check-insertion``.
 
 =========  ==========  ================  ================  ================
@@ -149,7 +150,7 @@ All ports in scan shift                in and     10 ns      4 ns
 ``rst_n`` to ``issue_ready``           in         clk        lead 1,000 ps
 =====================================  =========  =========  ==============
 
-Every port path meets its budget in whole sign-off run 16 of release 1.6,
+Every port path meets its budget in whole sign-off run 18 of release 1.7,
 and the worst setup slack of mode func (+18.7 ps at SS) lies inside the
 macro. At FF the models' hold tables give the issue inputs up to 150.6 ps
 at the pin (``issue_operand_a[50]``), against an insertion delay of about
@@ -244,8 +245,9 @@ or while the unit is idle, has no effect.
 Measured figures
 ===================
 
-The figures below were measured on the final layout of release 1.6 (layout
-run 31) in whole sign-off run 16 (``runs/release16.rst``) and, for the
+The figures below were measured on the final layout of releases 1.6 and
+1.7 (layout run 31) in whole sign-off run 18 of release 1.7
+(``runs/release17.rst``) and, for the
 clocks and the reset paths, by the project's checks, unless the row names
 another source.
 
@@ -297,17 +299,12 @@ Not signed off or not checked
 - The Liberty models hold the functional mode only. The scan shift mode has
   no model.
 - Some of the tree builder's own BUFx12 drive less than the first load point
-  of their delay tables (81 of release 1.6's 454 clock buffers, the least at
+  of their delay tables (81 of layout run 31's 454 clock buffers, the least at
   8 % of it), so their delays are extrapolated by the timer and in the
   models alike (``make report-clock-loads``).
 - The falling clock tree paths lie up to 405.7 ps at SS. No register or SRAM
   captures on the falling edge (section 3).
 - Scan capture is not simulated. Gate-level runs are at zero delay.
-- Release 1.6 is not signed off. The locked testbench asserts the earlier
-  rule that ``reg_ack`` and ``reg_rdata`` fall with ``reg_rst_n`` without
-  waiting for an edge, so three of its runs, the coverage and mutant checks
-  and the gate-level runs of those tests stand open until it is locked
-  anew.
 - The sign-off command's timer leaves the arcs of asynchronous clears and
   sets unused and times ``rst_n`` to ``issue_ready`` through the gate of the
   test-mode bypass; the project's reset-path check stands in for the path

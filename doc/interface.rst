@@ -408,9 +408,9 @@ that reaches the pin within 702 ps, edge k + 2 is the first that is sure to
 see ``issue_ready`` low. Edge k + 1 may see it high or low, and an operation
 transferred at edge k + 1 is dropped and returns no result. The delay from
 ``rst_n`` through the core synchronizer's clear to ``issue_ready`` is
-463.5 ps at the slow corner on the layout of release 1.6 (layout run 31,
-``make check-resets``), within the 548 ps that the lead leaves after the
-output budget.
+463.5 ps at the slow corner on the layout of releases 1.6 and 1.7 (layout
+run 31, ``make check-resets``), within the 548 ps that the lead leaves
+after the output budget.
 
 The effect of each reset is given below.
 

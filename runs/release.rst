@@ -13,16 +13,20 @@ release 1.4 on, the lock holds release 1.3's testbench as release 1.3 builds
 it, so at the commits of releases 1.0 to 1.3 the lock check fails on
 ``tb/dfdiv_tb.sv``. From release 1.5 on, it holds release 1.5's exceptions
 vectors, so at the commits of releases 1.0 to 1.4 it fails on
-``tests/cases/exceptions.vec`` too. Their layouts rebuild by checkout as
-before.
+``tests/cases/exceptions.vec`` too. From release 1.7 on, it holds release
+1.7's testbench, so at the commits of releases 1.0 to 1.6 it fails on
+``tb/dfdiv_tb.sv``. Their layouts rebuild by checkout as before.
 
 =======  ===========  ==============================================  =================================
 Release  Commit       Change                                          Fresh-clone ``make signoff``
 =======  ===========  ==============================================  =================================
-1.6      ``aeca224``  register-port outputs from reg_clk flops alone;  SIGNOFF OPEN, 24 passed; bench,
-                      rst_n on the south edge, lead 1,000 ps; reset   coverage, mutants, gatesim open
-                      arcs through the clears; slew guard in          (locked bench); 6 not applicable
-                      recovery
+1.7      ``fe7c0fd``  release 1.6's RTL and layout with the locked    SIGNOFF PASS, 28 passed, 6 not
+                      bench of its reset rule; limit on a request     applicable
+                      after a fall of reg_rst_n; proof of mutant 110
+1.6      ``aeca224``  register-port outputs from reg_clk flops;       SIGNOFF OPEN, 24 passed; bench,
+                      rst_n on the south edge, lead 1,000 ps;         coverage, mutants, gatesim open
+                      reset arcs through the clears; slew guard       (the locked bench of the time);
+                      in recovery                                     6 not applicable
 1.5      ``f89e1c9``  exact quotients below Etiny held at Etiny;      SIGNOFF PASS, 29 passed, 5 not
                       reset pins bounded to the handshake outputs;    applicable
                       outline at 63 %; ``make signoff`` runs every
@@ -43,7 +47,38 @@ Release  Commit       Change                                          Fresh-clon
                                                                       applicable
 =======  ===========  ==============================================  =================================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 is commit ``fe7c0fd``; later commits change documents and
+records only. Its sources build release 1.6's layout, layout run 31. The
+repository was cloned on 2026-12-23 into a new folder beside the lock, with
+an empty build folder and an empty home folder, and ``make signoff
+THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="-j 8 --record"`` ran there from start to
+end in 74 minutes (whole run 18), with continuous integration running
+beside it on cores 8 to 14.
+
+Its final DEF and synthesized netlist are byte-identical to those of layout
+run 31. Every project check passed, and the sign-off command ended with
+exit 0 and SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record were not applicable. The run wrote
+``signoff.csv``, which equals the one whole run 16 wrote. The project's row
+of ``tb/pending`` (a 'tool:' row on the reset paths through the clears)
+names no check and changed no verdict. The verdict lines are in
+``release17_signoff.txt``; the last read::
+
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dfdiv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench check timed its eight runs at 41 s in whole run 17 and the
+continuous-integration run gave 45 s, over the 40 s that the command
+advises. In a second fresh clone of the same commit, ``.ci/run`` passed in
+full with no home folder set at eight threads on cores 8 to 14, in 67
+minutes: six steps passed, none failed (``release17.rst``, section 3.2).
+
+2 Release 1.6
 =============
 
 Release 1.6 is commit ``aeca224``; later commits change documents and
@@ -64,7 +99,7 @@ fall with ``reg_rst_n`` (``release16.rst``, section 4). Release 1.6 is
 therefore not signed off. The run wrote ``signoff.csv``, which equals the
 one whole run 15 wrote. The verdict lines are in ``release16_signoff.txt``.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 is commit ``f89e1c9``; later commits change documents and
@@ -103,7 +138,7 @@ configuration, without the pending row), ``.ci/run`` passed in full with an
 empty home folder at eight threads on cores 8 to 14 (``THREADS=8
 CPUS=8-14``), in 73 minutes: six steps passed, none failed.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit ``2a8ee2d``. Its ``make signoff`` synthesizes the
@@ -124,7 +159,7 @@ fresh clone of the same commit with no home folder set, at six threads, in
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS dfdiv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 4.1 Run
@@ -185,7 +220,7 @@ full with an empty home folder (9 steps passed, 0 failed) in 52 minutes, at
 six threads on cores that the first clone did not use, while the first clone
 ran.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 5.1 Run
@@ -262,7 +297,7 @@ and patched DEFs were byte-identical to those of run 8, and its own checks,
 ``release12_first_signoff.txt``. It was replaced by the flush tag because its
 handshake was proved only for a ``reg_clk`` of two ``clk`` periods or more.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 6.1 Run
@@ -316,7 +351,7 @@ Check                    Result
                          and 50 ps
 =======================  ===================================================
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 7.1 Run

@@ -284,4 +284,4 @@ classes up to the sign-off figure (``power_release15.txt``).
 ``make signoff`` in a fresh clone of the release commit ``f89e1c9`` rebuilt
 layout run 27 byte for byte and ended SIGNOFF PASS, 29 checks passed and 5
 not applicable, with the record check equal to whole run 13
-(``release.rst``, section 2).
+(``release.rst``, section 3).

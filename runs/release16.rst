@@ -309,7 +309,7 @@ outputs are unknown after power-up until that reset has acted.
 
 Whole run 16 is ``make signoff THREADS=8 CPUS=0-7 SIGNOFF_FLAGS="-j 8
 --record"`` in a fresh clone of the release commit ``aeca224``, with empty
-build and home folders (``release.rst``, section 1). It rebuilt layout run
+build and home folders (``release.rst``, section 2). It rebuilt layout run
 31 byte for byte, passed every project check, and the sign-off command
 ended with exit 0:
 
